@@ -1,0 +1,169 @@
+Frombork-SDM interface
+======================
+
+This is what a user of Frombork-SDM sees at its ports and registers. The function, schedule and timing that the ports
+follow are given in the Frombork-SDM specification. Widths are for ``LANES`` = 2 (16 lanes, 48 memories). At ``LANES``
+= 1 there are 8 lanes and 40 memories, and every width follows.
+
+Top-level ports
+---------------
+
+================== ======= ======== ===================================================================================
+port               dir     clock    function
+================== ======= ======== ===================================================================================
+``core_clk``       in               core clock, 800 MHz
+``core_rst_n``     in      async    core reset, active low, asserted asynchronously, released through a synchronizer
+``sym_data[447:0]`` in     core     lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
+``sym_valid[15:0]`` in     core     symbol of lane ``n`` valid; no backpressure
+``sym_start[15:0]`` in     core     block start of lane ``n``'s symbol, read only with its valid
+``llr_data[959:0]`` out    core     lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
+``llr_valid[15:0]`` out    core     LLRs of lane ``n`` valid
+``llr_start[15:0]`` out    core     block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
+``llr_window[127:0]`` out  core     window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
+``hclk``           in               AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
+``hresetn``        in      async    AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
+``ahb_sel``        in      hclk     HSEL
+``ahb_addr[11:0]`` in      hclk     HADDR, byte address
+``ahb_trans[1:0]`` in      hclk     HTRANS; NONSEQ and SEQ start a transfer, IDLE and BUSY do not
+``ahb_write``      in      hclk     HWRITE
+``ahb_size[2:0]``  in      hclk     HSIZE; only 2 (word) is supported
+``ahb_burst[2:0]`` in      hclk     HBURST; each beat is handled as a single transfer
+``ahb_prot[3:0]``  in      hclk     HPROT; not used
+``ahb_wdata[31:0]`` in     hclk     HWDATA
+``ahb_ready``      in      hclk     HREADY, the bus's ready
+``ahb_readyout``   out     hclk     HREADYOUT
+``ahb_resp``       out     hclk     HRESP, 0 OKAY, 1 ERROR
+``ahb_rdata[31:0]`` out    hclk     HRDATA
+``test_mode``      in      static   1 in scan test; bypasses clock gates
+``scan_en``        in      static   scan shift enable
+``scan_in[63:0]``  in      core/hclk chain inputs; chains 0 to 55 are partition ``p`` chains ``7p`` to ``7p+6``, 56 to 63 the top's
+``scan_out[63:0]`` out     core/hclk chain outputs, in the same order
+================== ======= ======== ===================================================================================
+
+The symbol ports are timed with an input delay of 560 ps, the LLR ports with an output delay of 625 ps, and the
+AHB-Lite ports with 1,250 ps on ``hclk``, each from the mean clock arrival at the port registers.
+
+Partition ports
+---------------
+
+All partition pins are on the spine-facing edge. ``core_rst_n`` is synchronous here, already synchronized and pipelined
+by the spine. All other inputs are sampled on ``core_clk``.
+
+=================================== ===== ==============================================================================
+port                                dir   function
+=================================== ===== ==============================================================================
+``core_clk``                        in    core clock
+``core_rst_n``                      in    synchronous reset, active low
+``sym_data[LANES*28-1:0]``           in    symbols, lane ``l`` in bits ``28l+27:28l``
+``sym_valid[LANES-1:0]``             in    symbol valid
+``sym_start[LANES-1:0]``             in    block start
+``llr_data[LANES*60-1:0]``           out   LLR words, lane ``l`` in bits ``60l+59:60l``
+``llr_valid[LANES-1:0]``             out   LLRs valid
+``llr_start[LANES-1:0]``             out   block start of the symbol
+``llr_window[LANES*8-1:0]``          out   window index modulo 256
+``cfg_noise_scale[15:0]``            in    ``s`` of X in bits 7:0, of Y in bits 15:8
+``cfg_amp_prior[23:0]``              in    ``P(1)``, ``P(3)``, ``P(5)``, ``P(7)``, 6 bits each from bit 0
+``cfg_trans_prior[19:0]``            in    ``T(0)`` to ``T(3)``, 5 bits each from bit 0
+``cfg_warmup[7:0]``                  in    warm-up length, 16 to 128
+``cfg_lane_enable[LANES-1:0]``       in    lane enables
+``bist_mode``                       in    a BIST run is active; functional reads are forced invalid
+``bist_write``                      in    this cycle's operation is a write (else a read)
+``bist_addr[6:0]``                   in    word address
+``bist_background``                 in    data background, written and expected on all 64 bits
+``bist_compare``                    in    compare this cycle's read
+``bist_clear``                      in    clear the sticky fail bits
+``bist_fail[5:0]``                   out   sticky fail bits: banks 0 to 3, then lane 0 and lane 1 metric memories
+``test_mode``                       in    scan test
+``scan_en``                         in    scan shift enable
+``scan_in[6:0]``                     in    chain inputs
+``scan_out[6:0]``                    out   chain outputs, tied low in the RTL until the chains are stitched
+=================================== ===== ==============================================================================
+
+The ``cfg_`` inputs are static between updates and change together in one cycle. The ``bist_`` inputs are valid only
+while ``bist_mode`` is 1, except ``bist_clear``.
+
+Registers
+---------
+
+The register file is an AHB-Lite slave on ``hclk`` with zero wait states. Addresses are byte addresses of 32-bit
+registers. Reserved bits read 0 and ignore writes.
+
+======= ================ ====== =================================================================== ===============
+offset  name             access fields                                                              reset
+======= ================ ====== =================================================================== ===============
+0x000   ``ID``           RO     31:16 0x5344, 15:8 number of partitions (8), 7:0 ``LANES``          0x5344_0802
+0x004   ``CTRL``         WO     0 ``COMMIT``, 1 ``BIST_START``; write 1 to act, reads 0             0
+0x008   ``STATUS``       RO     0 ``COMMIT_BUSY``, 4 ``BIST_BUSY``, 5 ``BIST_DONE``,                0
+                                6 ``BIST_ABORTED``, 8 ``CORE_IN_RESET``
+0x010   ``NOISE_SCALE``  RW     7:0 ``s`` of X, 15:8 ``s`` of Y                                     0x0000_4040
+0x014   ``AMP_PRIOR``    RW     5:0 ``P(1)``, 13:8 ``P(3)``, 21:16 ``P(5)``, 29:24 ``P(7)``          0
+0x018   ``TRANS_PRIOR``  RW     4:0 ``T(0)``, 12:8 ``T(1)``, 20:16 ``T(2)``, 28:24 ``T(3)``          0
+0x01C   ``WARMUP``       RW     7:0 warm-up length; a write below 16 stores 16, above 128 stores    128
+                                128
+0x020   ``LANE_ENABLE``  RW     15:0 enable of lane ``n`` in bit ``n``                               0x0000_FFFF
+0x030   ``BIST_FAIL0``   RO     fail bits of memories 31 to 0                                       0
+0x034   ``BIST_FAIL1``   RO     15:0 fail bits of memories 47 to 32                                 0
+======= ================ ====== =================================================================== ===============
+
+``CORE_IN_RESET`` is the core reset as synchronized into the ``hclk`` domain.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Writing 1 to ``COMMIT`` copies ``NOISE_SCALE``, ``AMP_PRIOR``, ``TRANS_PRIOR``, ``WARMUP`` and ``LANE_ENABLE`` into the
+shadow and sets ``COMMIT_BUSY``. The core loads the shadow, applies it from the next slot boundary of each partition,
+and acknowledges 528 core cycles after loading it. ``COMMIT_BUSY`` then clears. Register writes while busy change the
+registers but not the shadow.
+
+Memory BIST
+~~~~~~~~~~~
+
+Writing 1 to ``BIST_START`` while ``BIST_BUSY`` is 0 and the core is out of reset sets ``BIST_BUSY``, clears
+``BIST_DONE`` and ``BIST_ABORTED``, and starts one March C- run over all memories. At the end ``BIST_DONE`` is set,
+``BIST_BUSY`` is cleared and ``BIST_FAIL0`` and ``BIST_FAIL1`` hold the result, bit ``m`` for memory ``m``.
+
+=== ================== ============================================================
+m   memory             instance
+=== ================== ============================================================
+6p  bank 0             partition ``p``, bank 0
+6p+1 bank 1            partition ``p``, bank 1
+6p+2 bank 2            partition ``p``, bank 2
+6p+3 bank 3            partition ``p``, bank 3
+6p+4 metrics, lane 0   partition ``p``, forward metrics of lane ``2p`` of the subsystem
+6p+5 metrics, lane 1   partition ``p``, forward metrics of lane ``2p + 1`` of the subsystem
+=== ================== ============================================================
+
+Where requests meet
+-------------------
+
+============================================================ =================================================================
+case                                                         outcome
+============================================================ =================================================================
+``COMMIT`` while ``COMMIT_BUSY``                             held. When the transfer in flight is acknowledged, the registers
+                                                             as they are then are copied to the shadow and sent; busy stays 1
+                                                             throughout. Further commits while one is held add nothing.
+``COMMIT`` while the core is in reset                        the shadow is loaded and busy set; the transfer is sent when the
+                                                             core leaves reset and acknowledged as usual
+register write and ``COMMIT`` in the same transfer order     the write lands first when it is an earlier transfer; a write in
+                                                             the transfer after the commit is not in the shadow
+``BIST_START`` while ``BIST_BUSY``                           ignored
+``BIST_START`` while the core is in reset                    not sent; ``BIST_ABORTED`` is set and ``BIST_BUSY`` stays 0
+``BIST_START`` during traffic                                runs. Every ``llr_valid`` is low from at most 24 cycles after the
+                                                             run starts until the banks are filled again after it
+``COMMIT`` and ``BIST_START`` in one write                   both act, independently
+core reset during a BIST run                                 the run ends: ``BIST_BUSY`` 0, ``BIST_DONE`` 0, ``BIST_ABORTED`` 1
+AHB reset during a BIST run                                  the registers reset; the run completes in the core, and its
+                                                             result is loaded when ``hresetn`` is released if the run has
+                                                             ended, else when it ends
+write then read of one register, back to back                the read returns the written value
+read of ``CTRL``, reserved bits, unmapped offsets            0, OKAY
+write to a read-only register or an unmapped offset          ignored, OKAY
+``ahb_size`` other than 2                                    ERROR response (two cycles, ``ahb_readyout`` low in the first),
+                                                             no effect
+transfer while ``ahb_sel`` is 0 or ``ahb_ready`` is 0        not taken
+transfer during ``hresetn``                                  not taken; ``ahb_readyout`` is 1 and ``ahb_resp`` 0
+symbols while the core is in reset or before edge 64         dropped
+============================================================ =================================================================
+
+Each reset alone and both together are described in the specification, with their minimum lengths: ``core_rst_n`` 16
+``core_clk`` cycles and ``hresetn`` 8 ``hclk`` cycles.

@@ -1,0 +1,439 @@
+Frombork-SDM specification
+==========================
+
+Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. It takes sixteen lanes of 4D symbols, one
+symbol a lane a cycle at 800 MHz, and returns twelve 5-bit LLRs for every symbol, 192 LLRs a cycle. Each polarization
+carries probabilistically shaped 64-QAM whose two quadrant bits are coded differentially, because carrier recovery leaves
+a four-fold phase ambiguity. The quadrant bits are decoded by a sliding-window max-log forward-backward recursion over
+the four quadrant-rotation states of each polarization. The amplitude bits are taken from the branch metrics.
+
+The subsystem is built in ASAP7 as eight copies of one hardened partition, ``sdm_partition`` (instances ``u_part0`` to
+``u_part7``), on either side of a vertical spine that forms the top level, ``frombork_sdm``. Each partition serves
+``LANES`` lanes (2, set in the package ``sdm_pkg``) and holds six SRAMs. The spine holds lane distribution and
+collection, the AHB-Lite register file, the configuration transfer, the memory BIST controller, reset synchronizers and
+scan access. The ports and registers are listed in the Frombork-SDM interface description.
+
+Function
+--------
+
+Symbol format
+~~~~~~~~~~~~~
+
+A lane symbol is 28 bits: four 7-bit two's complement soft values, in-phase and quadrature of polarization X and then Y.
+
+========= ========
+bits      value
+========= ========
+6:0       X, in-phase (``XI``)
+13:7      X, quadrature (``XQ``)
+20:14     Y, in-phase (``YI``)
+27:21     Y, quadrature (``YQ``)
+========= ========
+
+Each dimension is an 8-PAM level ``x`` in {-7, -5, -3, -1, 1, 3, 5, 7}. A noiseless level ``x`` arrives as the soft
+value ``8 x``.
+
+Labels
+~~~~~~
+
+The transmitter maps six bits a polarization to a point. Two quadrant bits select the differential symbol ``d``, and
+the quadrant of symbol ``n`` is ``q(n) = q(n - 1) + d(n) mod 4``. Two amplitude bits select ``u`` and two select ``v``,
+each in {1, 3, 5, 7}. The point in quadrant ``q`` is the local point ``(u, v)`` turned by ``q`` quarter turns.
+
+========= ============ ============ ==========================
+quadrant  in-phase     quadrature   signs
+========= ============ ============ ==========================
+0         ``u``        ``v``        I positive, Q positive
+1         ``-v``       ``u``        I negative, Q positive
+2         ``-u``       ``-v``       I negative, Q negative
+3         ``v``        ``-u``       I positive, Q negative
+========= ============ ============ ==========================
+
+A phase error of a quarter turn moves every point to the next quadrant and leaves ``d``, ``u`` and ``v`` unchanged, so
+the labels are rotation invariant. Note that ``u`` is carried on the in-phase dimension in even quadrants and on the
+quadrature dimension in odd quadrants.
+
+Bit labels are Gray coded.
+
+================= ====== ====== ====== ======
+value             0      1      2      3
+================= ====== ====== ====== ======
+``d``: bits c1 c0  00     01     11     10
+================= ====== ====== ====== ======
+
+================= ====== ====== ====== ======
+amplitude         1      3      5      7
+================= ====== ====== ====== ======
+bits a1 a0        10     11     01     00
+================= ====== ====== ====== ======
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+All arithmetic is exact integer arithmetic with the widths given. ``floor`` rounds toward minus infinity, which is an
+arithmetic right shift. For each polarization the configuration gives a noise scale ``s`` (unsigned, 0 to 255), and for
+both polarizations four amplitude priors ``P(a)`` (unsigned, 0 to 63) for ``a`` in {1, 3, 5, 7}.
+
+The level metric of a dimension with soft value ``y`` is linear in ``y``::
+
+    p      = floor(s * y / 64)
+    c(a)   = P(a) - floor(s * a * a / 16)
+    m(+a)  = a * p + c(a)
+    m(-a)  = c(a) - a * p
+
+``c(a)`` is computed once for each configuration, so one product ``s * y`` a dimension and shifts and adds serve all
+eight levels. ``m`` lies within -2,600 and 1,850, so 13 bits hold it.
+
+For each dimension and sign the best level metric is ``M(+) = max over a of m(+a)`` and ``M(-) = max over a of m(-a)``.
+The quadrant metric of polarization quadrant ``q`` is the sum of the best metrics of its signs, ``G(q) = M_I(sign of I
+in q) + M_Q(sign of Q in q)``. It is normalized and clamped::
+
+    g(q) = 63 + max(G(q) - max over q' of G(q'), -63)
+
+so that ``g`` is an unsigned 6-bit value and the best quadrant has 63. A constant added to every ``g`` of a symbol
+changes no LLR.
+
+Amplitude LLRs
+~~~~~~~~~~~~~~
+
+For quadrant ``q`` let ``U(q)`` be the dimension that carries ``u`` (I in even quadrants, Q in odd ones) with the sign
+that ``u`` takes there, and ``V(q)`` the dimension and sign of ``v``. For amplitude bit ``k`` of ``u``::
+
+    A_u(k, b) = max over q, and over a whose bit k is b, of ( m_U(q)(a) + M_V(q) )
+    L_u(k)    = sat5( A_u(k, 0) - A_u(k, 1) )
+
+and ``L_v(k)`` alike, with the roles of ``u`` and ``v`` exchanged. ``m_U(q)(a)`` is the metric of the level of magnitude
+``a`` on the sign that ``U(q)`` gives. ``sat5`` saturates to -16 to 15. A positive LLR favours the bit at 0. Only the
+backward copy of the branch metric unit computes amplitude LLRs.
+
+Recursion
+~~~~~~~~~
+
+The configuration gives four transition priors ``T(d)`` (unsigned, 0 to 31). States are the four quadrants of each
+polarization, and the two polarizations run side by side with the same ``T``.
+
+The forward metric of a valid symbol at position ``n`` is::
+
+    a_n(q) = g_n(q) + max over q' of ( a_prev(q') + T(q - q' mod 4) )
+
+and the backward metric (also the warm-up metric) of a valid symbol at ``n`` is::
+
+    b_n(q) = g_n(q) + max over q' of ( b_next(q') + T(q' - q mod 4) )
+
+where ``prev`` and ``next`` are the nearest valid symbols before and after ``n``. The backward metric therefore already
+contains ``g_n``. A state that is all-equal (every state 0) stands for no knowledge, so a step from it gives ``g_n``
+alone. The forward step into a symbol with block start set starts from all-equal. The backward or warm-up step into a
+symbol whose next valid symbol has block start set also starts from all-equal.
+
+In hardware the metrics are 8-bit values that wrap around, with no normalization in the loop. Because ``g`` spans 63
+and ``T`` spans 31, every state spans at most 94 and every candidate of the maximum at most 125, so a wrapped
+comparison (the sign of the 8-bit difference) always picks the true maximum. The reference model uses unbounded
+integers, and both give the same LLRs.
+
+LLR combiner
+~~~~~~~~~~~~
+
+For a valid symbol at ``n`` and each polarization, each pair of states ``(q', q)`` gets::
+
+    l(q', q) = a_prev(q') + T(q - q' mod 4) + b_n(q)
+
+where ``a_prev`` is the forward state before the step into ``n`` (all-equal where ``n`` has block start set). ``g_n``
+enters once, through ``b_n``. For bit ``k`` of ``d = q - q' mod 4``::
+
+    L_c(k) = sat5( max over pairs whose d has bit k at 0 of l  -  max over pairs whose d has bit k at 1 of l )
+
+The combiner's arithmetic is wide enough that it never wraps (10 bits from normalized 8-bit metrics).
+
+LLR word
+~~~~~~~~
+
+Every symbol gives a 60-bit word of twelve 5-bit two's complement LLRs, polarization X in bits 29:0 and Y in bits
+59:30. Within a polarization at offset ``o``:
+
+=============== =================
+bits            LLR
+=============== =================
+o+4 : o         ``L_c(0)``
+o+9 : o+5       ``L_c(1)``
+o+14 : o+10     ``L_u(0)``
+o+19 : o+15     ``L_u(1)``
+o+24 : o+20     ``L_v(0)``
+o+29 : o+25     ``L_v(1)``
+=============== =================
+
+Window schedule
+---------------
+
+A window is 128 consecutive positions of a partition's slot counter, one position a cycle, valid or not. Window ``w``
+is written in slot ``w``. Both lanes of a partition share the counter, because one bank word holds both lanes' symbols
+of a position. The windows are counted from the core reset, and ``llr_window`` carries the window index modulo 256.
+
+In slot ``s`` each of the four single-port banks does one job.
+
+=============== ================================================================ ===========
+bank            job in slot ``s``                                                order
+=============== ================================================================ ===========
+``s mod 4``     written with window ``s``                                        ascending
+``s - 1 mod 4`` read by the warm-up recursion over window ``s - 1``               descending
+``s - 2 mod 4`` read by the forward recursion over window ``s - 2``               ascending
+``s - 3 mod 4`` read by the backward recursion and combiner over window ``s - 3`` descending
+=============== ================================================================ ===========
+
+The warm-up over window ``w + 1`` runs in slot ``w + 2``. Its state is set to all-equal before position ``W - 1`` of
+that window, where ``W`` is the warm-up length of window ``w + 1``'s configuration (16 to 128), and it steps down to
+position 0. Its final state seeds the backward recursion over window ``w`` in slot ``w + 3``, which then steps from
+position 127 to 0. Its first step (into position 127 of window ``w``) starts from the warm-up state, or from
+all-equal if the last valid symbol that the warm-up stepped into had block start set. Positions ``W`` to 127 of window
+``w + 1`` do not enter.
+
+The forward recursion over window ``w`` runs in slot ``w + 2`` and continues from the state at the end of window ``w -
+1``. It writes ``a`` after each position ``p``, normalized off the loop (each polarization's states less its state 0,
+signed 8 bits), into word ``p`` of the lane's two-port memory, with the address direction alternating from window to
+window. The combiner of position ``p`` needs ``a`` after position ``p - 1``. It reads word ``p - 1`` while the backward
+unit is at position ``p``, which is always before the next window's forward unit writes that word and never in the same
+cycle. The state after position 127 also goes to a two-entry register for each lane, which serves position 0 of the
+next window. The LLRs of window ``w`` leave in slot ``w + 3`` in reverse order, position 127 first.
+
+Validity, block starts and fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A position with ``sym_valid`` low is stored as invalid. Its block start is stored as 0. It leaves every recursion
+state unchanged and produces an output with ``llr_valid`` low. Blocks may start at any position. ``llr_start`` is the
+block start of the symbol whose LLRs are on the lane.
+
+A fill count of completed slots, cleared by the core reset and at the end of a BIST run, marks the banks that have been
+written since. An unfilled bank reads as invalid. While the forward unit reads an unfilled bank its state is set to
+all-equal, so the first filled window after a reset or a BIST run starts from all-equal. While ``bist_mode`` is 1 every
+functional read is forced invalid, so no LLR leaves as valid during a run or before the banks have been filled again.
+After a core reset the first filled window is window 0. After a BIST run it is the first window whose writing starts
+after ``bist_mode`` falls at the partition.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration is the noise scales, amplitude priors, transition priors, warm-up length and lane enables. Software
+writes it over AHB-Lite and commits it (the interface description gives the registers). A committed configuration takes
+effect at a slot boundary, for the windows whose writing starts after it arrives. Each window keeps the configuration
+that was current when its writing started, and every unit that processes the window (write, warm-up, forward,
+backward, combiner) uses that window's configuration for all of its metrics and steps. No symbol's metrics therefore mix
+two configurations. A lane whose enable bit is 0 in a window's configuration stores every position of that window as
+invalid.
+
+Each partition keeps one copy of the configuration for each of the four windows that can be live at once (written,
+warmed up, forward, backward) and passes it from copy to copy at each slot boundary. The coefficients ``c(a)`` are
+computed when a copy is first loaded.
+
+A commit is acknowledged after 528 core cycles, by which time the backward units of every partition have switched to
+it: the configuration reaches a partition within 5 cycles, waits at most 128 cycles for a slot boundary, and is taken
+by the backward unit three slots later (5 + 128 + 384 = 517). Until then the commit reads as busy, and a further commit
+is held (see the interface description).
+
+Timing at the ports
+-------------------
+
+Cycles are counted by rising edges of ``core_clk``. Edge 0 is the first edge at which ``core_rst_n`` is sampled high
+after a core reset.
+
+* The symbol sampled at the ``sym_`` ports at edge ``64 + 128 w + p`` is position ``p`` of window ``w``, for every lane.
+* Its LLRs are presented so that they are sampled at edge ``64 + 128 w + p + 534 - 2 p``. The latency is therefore
+  ``534 - 2 p`` cycles, at most 534 against the limit of 560.
+* Whenever ``llr_valid`` of a lane is low, its ``llr_data``, ``llr_start`` and ``llr_window`` are 0.
+* From the 24th edge after ``core_rst_n`` is first sampled low, every ``llr_`` output is 0, and it stays 0 until the
+  first valid LLR after the reset.
+* The window counter starts at 0 for window 0. Output slots before window 0's carry no valid LLR.
+
+Symbols sampled before edge 64 are dropped. All sixteen lanes have the same phase and latency.
+
+Latency
+~~~~~~~
+
+=============================================================== ========
+segment                                                         cycles
+=============================================================== ========
+spine input (port register and row stages, row ``r``)            ``2 + r``
+partition, from its ``sym_`` pins to its ``llr_`` pins            ``527 - 2 p``
+spine output (row stages and port register, row ``r``)           ``5 - r``
+total                                                           ``534 - 2 p``
+=============================================================== ========
+
+Inside the partition, position ``p`` is written one cycle after its input register, read by the backward unit
+``3 x 128 + 127 - 2 p`` cycles after its write, and then passes the read register, the branch metric (4 cycles), the
+backward step, the combiner (4 cycles) and the output register.
+
+Partition
+---------
+
+Pins and phase
+~~~~~~~~~~~~~~
+
+The partition's reset ``core_rst_n`` is synchronous, already synchronized and pipelined by the spine. Let edge 0 be the
+first edge at which the partition samples it high. The symbol sampled at the partition's ``sym_`` pins at edge ``128 w
++ p`` is position ``p`` of window ``w``, and its LLRs are sampled from the ``llr_`` pins at edge ``128 w + p + 527 - 2
+p``. The partition samples its ``cfg_`` pins at each slot boundary (the edge that writes position 0 of a window), so a
+configuration that changes at its pins applies from the next window whose first position is written at least one cycle
+later.
+
+Memories
+~~~~~~~~
+
+=============== ========================== ============== ===========================================================
+memory          macro                      count          use
+=============== ========================== ============== ===========================================================
+sample bank     ``fakeram7_128x64``         4 a partition  one window of both lanes' input
+forward metrics ``fakeregfile_128x64``      1 a lane       one window of forward state metrics
+=============== ========================== ============== ===========================================================
+
+A bank word holds, for each lane ``l``, the 28 symbol bits, valid and block start in bits ``30 l + 29 : 30 l`` (symbol
+in the low 28 bits, then valid, then start). Bits 63:60 are written 0. A metric word holds the eight normalized states
+of the forward metric: polarization X states 0 to 3 in bits 31:0 and Y in bits 63:32, 8 bits each.
+
+Each macro sits in a wrapper (``sdm_bank_ram``, ``sdm_metric_ram``) that holds its BIST collar. Every macro input is
+driven from a flop through at most the collar multiplexer, and every read output is captured by a flop beside the macro.
+The two-port memory's write mask is tied to all ones and its read enable follows the read. The wrappers instantiate the
+macro by its kit name. The simulation models of both macros are the project's own, with a fault-injection hook.
+
+Memory BIST
+-----------
+
+The BIST controller (``sdm_mbist_ctrl``) in the spine runs March C- on all 48 memories at once::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0)
+
+Each operation takes one cycle, so a run is 10 x 128 = 1,280 cycles of operations. "0" and "1" are the data
+background, written as all 64 bits equal. The controller broadcasts ``bist_mode``, the operation, address, background,
+compare enable and clear down the spine through the same row stages as the symbols. Each partition's collars compare
+every read with the background, one cycle after the read data reach the read register, and keep a sticky fail bit for
+each of their six memories (``bist_fail``). A single-port bank performs every operation on its one port. A two-port
+memory writes through its write port and reads through its read port.
+
+The run ends after the last operation has reached every partition and its compare has settled (the controller waits a
+fixed 16 cycles). The controller then samples all 48 fail bits, releases ``bist_mode``, and sends the result to the
+``hclk`` domain. Memory ``m = 6 p + k`` is bank ``k`` (``k`` 0 to 3) or the forward-metric memory of lane ``k - 4``
+of partition ``p``, and its fail bit is bit ``m`` of the result. A whole run, from the start write to done, takes
+about 1,310 core cycles, against the limit of 4,000.
+
+Spine
+-----
+
+Distribution and collection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The symbol ports are registered in the north band and sent down the spine through one register stage a row, so the
+partitions of row ``r`` (``u_part(2r)`` west and ``u_part(2r+1)`` east) receive them ``2 + r`` cycles after the port.
+The LLRs of row ``r`` pass ``4 - r`` row stages to the south band and its port register, ``5 - r`` cycles. The core
+reset after its synchronizer, the configuration bundle and the BIST broadcast use the same input stages as the symbols,
+and the fail bits return over the same output stages as the LLRs. Lane ``n`` of the subsystem is lane ``n mod 2`` of
+partition ``n / 2``.
+
+Resets
+~~~~~~
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Each reset is asserted
+asynchronously at its port and released through a two-stage synchronizer in its own domain, and is also synchronized
+into the other domain.
+
+========================== =================================== =============================================================
+reset                      minimum length                      effect
+========================== =================================== =============================================================
+``core_rst_n`` alone       16 ``core_clk`` cycles              clears every core-domain pipeline, window counter, fill count,
+                                                               the BIST controller and the core copy of the configuration.
+                                                               The core then reloads the committed configuration from the
+                                                               register file before window 0 (edge 64), and the lanes accept
+                                                               symbols from edge 64. A BIST run in progress ends as aborted.
+``hresetn`` alone          8 ``hclk`` cycles                   returns every register to its default and clears the BIST
+                                                               status. The core keeps its copy of the configuration until
+                                                               the next commit, and a BIST run in progress completes. When
+                                                               ``hresetn`` is released, the register file loads the last
+                                                               BIST result that the core holds.
+both                       both of the above                   the core loads the default configuration
+========================== =================================== =============================================================
+
+The minimum lengths allow two synchronizer stages in the other domain plus margin, at the specified clock periods. The
+core reset reaches the partitions through the row stages like the symbols, so every pipeline register between them is
+cleared in order.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+A commit copies the configuration registers into a shadow in the ``hclk`` domain, which stays unchanged until the core
+acknowledges. A toggle crosses to the core domain through a two-stage synchronizer, and the core loads every field of
+the shadow at once (a qualified crossing). The core then counts 528 cycles and returns the acknowledgement by a toggle.
+Each side also synchronizes the other side's reset. While the core is in reset the register file sends nothing and keeps
+any commit pending, and when the core leaves reset the register file sends the shadow once. This is the reload of the
+committed configuration, and it completes within about 16 core cycles at the specified clocks, well before edge 64.
+
+BIST status transfer
+~~~~~~~~~~~~~~~~~~~~
+
+A start write in the ``hclk`` domain sets busy and clears done and aborted at once, and toggles a start request that
+crosses to the core domain. The controller answers with a status transfer (fail bits held, a toggle crossing back)
+that carries the value of the start toggle it saw. While busy, the register file accepts a status transfer only if it
+carries the current start toggle, and then sets done and clears busy. While not busy it loads the fail bits of any status
+transfer. When the ``hclk`` domain sees the core in reset it clears busy, leaves done low and sets aborted if a run was
+busy. A start written while the core is in reset is not sent and sets aborted. When ``hresetn`` is released the core
+sends its held status once, so the last result reappears.
+
+Clocks and modes
+----------------
+
+======== ============ ========== ============================================================
+mode     core_clk     hclk       held by case analysis
+======== ============ ========== ============================================================
+func     1.25 ns      2.5 ns     ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+mbist    1.25 ns      2.5 ns     ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+shift    10 ns        10 ns      ``test_mode`` 1, ``scan_en`` 1
+======== ============ ========== ============================================================
+
+``core_clk`` and ``hclk`` are asynchronous. Setup uncertainty is 25 ps and hold 10 ps in every mode, with 5% OCV on
+cells and nets and 10% on the memories, which have only a typical view. In ``mbist`` the partition holds its
+``bist_mode`` pin at 1, and the top holds the output of the spine's ``bist_mode`` register.
+
+Each lane's datapath (branch metric units, recursions, combiner) is clocked through a clock gate (``sdm_clock_gate``,
+on ``ICGx1_ASAP7_75t_R`` with its test enable on ``test_mode``) that is open while the lane is enabled in any of the
+four live configurations of its partition. A disabled lane's positions are all invalid, so stopping its datapath changes
+no output.
+
+Scan
+~~~~
+
+Flops are swapped to ``SDFH`` scan flops before placement and stitched by location. Each partition has 7 chains and
+the top 8, the ``hclk`` flops on chains of their own, 64 in all, none over 1,200 flops. A chain never mixes clock
+domains or ends on a synchronizer's first stage. The scan ports stand in the RTL, with outputs tied low until stitched.
+
+Floorplan
+---------
+
+The partitions sit in four rows of mirrored pairs on either side of a vertical spine of about 40 um. Partition ``p``
+is in row ``p / 2`` (row 0 at the north), in the west column when ``p`` is even and in the east column, mirrored about
+the y axis, when ``p`` is odd. Symbols, AHB-Lite and test enter at the north edge, and LLRs leave at the south.
+
+Partition
+~~~~~~~~~
+
+In the west-column orientation the four banks form a column along the west edge, flush with the core edge, mirrored so
+that their pins face east, with plain channels of at most 10 um. East of them lie the collars and read registers, then
+the two forward-metric memories (lane 0 north, lane 1 south, pins east), then each lane's datapath in its own half, and
+the input and output registers along the east edge. Every pin is on the east (spine-facing) edge, in the order from
+north to south: lane 0 symbols, lane 0 LLRs, clock, reset, configuration, BIST and test, lane 1 LLRs, lane 1 symbols.
+
+The partition routes on M1 to M6. One third of the M6 tracks is kept free for chip buses, as horizontal bands that
+the partition's wires, pins and straps avoid. The grid has M1 and M2 rails, vertical M5 straps across the whole partition
+(over the macros too) and horizontal M6 straps in the rest of M6. The M5 straps are the only layer that joins the
+horizontal M2 rails to the horizontal M6 straps, so they must cross the logic area. The supply pins are the M6 straps.
+
+Top
+~~~
+
+Two partition columns of four rows, with plain channels of at most 10 um between rows and the spine between the columns.
+The north band holds the input port registers, the register file, the BIST controller and the test ports; the south
+band holds the output port registers. The top routes up to M7, with M7 straps joining the partitions' M6 straps and an
+M8 and M9 mesh above. The M6 bands reserved over the partitions continue across the spine and the channels at the same
+heights, from the west die edge to the east, and are kept free of top-level signals and straps. The core clock enters
+at the north edge above the spine and runs down a trunk in the spine with a tap at each row. The ``hclk`` tree stays in
+the north band. The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5% at the top.
+
+Sizes and margins
+-----------------
+
+The first synthesis sets the partition's cell count, its outline at 52% utilization and 1.3 to 1, and the die. The
+figures and the run that produced them are in the run records and the README.
