@@ -51,7 +51,9 @@ quadrant  in-phase     quadrature   signs
 
 A phase error of a quarter turn moves every point to the next quadrant and leaves ``d``, ``u`` and ``v`` unchanged, so
 the labels are rotation invariant. Note that ``u`` is carried on the in-phase dimension in even quadrants and on the
-quadrature dimension in odd quadrants.
+quadrature dimension in odd quadrants. The LLRs of a turned symbol equal those of the symbol itself exactly when every
+``s * y`` is a multiple of 64. Otherwise the rounding of ``p`` toward minus infinity, which is not symmetric about 0, can
+move a metric by one.
 
 Bit labels are Gray coded.
 
@@ -82,7 +84,7 @@ The level metric of a dimension with soft value ``y`` is linear in ``y``::
     m(-a)  = c(a) - a * p
 
 ``c(a)`` is computed once for each configuration, so one product ``s * y`` a dimension and shifts and adds serve all
-eight levels. ``m`` lies within -2,600 and 1,850, so 13 bits hold it.
+eight levels. ``m`` lies within -2,565 and 1,068, so 13 bits hold it.
 
 For each dimension and sign the best level metric is ``M(+) = max over a of m(+a)`` and ``M(-) = max over a of m(-a)``.
 The quadrant metric of polarization quadrant ``q`` is the sum of the best metrics of its signs, ``G(q) = M_I(sign of I
@@ -122,7 +124,7 @@ and the backward metric (also the warm-up metric) of a valid symbol at ``n`` is:
 
 where ``prev`` and ``next`` are the nearest valid symbols before and after ``n``. The backward metric therefore already
 contains ``g_n``. A state that is all-equal (every state 0) stands for no knowledge, so a step from it gives ``g_n``
-alone. The forward step into a symbol with block start set starts from all-equal. The backward or warm-up step into a
+plus a constant, which changes no LLR. The hardware's restart gives ``g_n`` itself. The forward step into a symbol with block start set starts from all-equal. The backward or warm-up step into a
 symbol whose next valid symbol has block start set also starts from all-equal.
 
 In hardware the metrics are 8-bit values that wrap around, with no normalization in the loop. Because ``g`` spans 63
@@ -216,7 +218,10 @@ writes it over AHB-Lite and commits it (the interface description gives the regi
 effect at a slot boundary, for the windows whose writing starts after it arrives. Each window keeps the configuration
 that was current when its writing started, and every unit that processes the window (write, warm-up, forward,
 backward, combiner) uses that window's configuration for all of its metrics and steps. No symbol's metrics therefore mix
-two configurations. A lane whose enable bit is 0 in a window's configuration stores every position of that window as
+two configurations. At a window boundary this means that every step and every combination uses the configuration of
+the window of the symbol that it steps into: the forward step into position 0 of window ``w`` and the backward step into
+position 127 of window ``w`` use window ``w``'s, and the warm-up's steps over window ``w + 1`` use window ``w + 1``'s.
+A lane whose enable bit is 0 in a window's configuration stores every position of that window as
 invalid.
 
 Each partition keeps one copy of the configuration for each of the four windows that can be live at once (written,
