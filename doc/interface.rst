@@ -161,7 +161,9 @@ write to a read-only register or an unmapped offset          ignored, OKAY
 ``ahb_size`` other than 2                                    ERROR response (two cycles, ``ahb_readyout`` low in the first),
                                                              no effect
 transfer while ``ahb_sel`` is 0 or ``ahb_ready`` is 0        not taken
-transfer during ``hresetn``                                  not taken; ``ahb_readyout`` is 1 and ``ahb_resp`` 0
+transfer during ``hresetn``, or sampled at the first or     not taken; ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
+second ``hclk`` edge at which ``hresetn`` is high            ``ahb_rdata`` 0. The register file leaves reset at the third
+                                                             such edge, which is the first that takes a transfer
 symbols while the core is in reset or before edge 64         dropped
 ============================================================ =================================================================
 

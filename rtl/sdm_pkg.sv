@@ -19,6 +19,7 @@ package sdm_pkg;
   localparam int METRIC_WIDTH = 8;
   localparam int BRANCH_WIDTH = 6;
   localparam int LEVEL_WIDTH = 13;
+  localparam int THRESHOLD_WIDTH = 9;
 
   // configuration fields
   localparam int SCALE_WIDTH = 8;
@@ -42,6 +43,14 @@ package sdm_pkg;
 
   // configuration transfer
   localparam int COMMIT_HOLD_CYCLES = 528;
+
+  // configuration defaults
+  localparam logic [2*SCALE_WIDTH-1:0] DEFAULT_NOISE_SCALE = 16'h4040;
+  localparam logic [4*AMP_PRIOR_WIDTH-1:0] DEFAULT_AMP_PRIOR = '0;
+  localparam logic [4*TRANS_PRIOR_WIDTH-1:0] DEFAULT_TRANS_PRIOR = '0;
+  localparam logic [WARMUP_WIDTH-1:0] DEFAULT_WARMUP = 8'd128;
+  localparam logic [TOTAL_LANES-1:0] DEFAULT_LANE_ENABLE = '1;
+  localparam int MIN_WARMUP = 16;
 
   // memory bist
   localparam int MARCH_ELEMENTS = 6;

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Four-state simulation of the whole subsystem with unknown memory contents. Optional arguments name another RTL
+# directory and another memory model directory with the same files.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+rtl="${1:-rtl}"
+models="${2:-tb/models}"
+build="${FOURSTATE_BUILD:-build/fourstate}"
+cell_models="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+export TMPDIR=/tmp
+
+fail() {
+  echo "$1"
+  echo "FOURSTATE FAIL"
+  exit 1
+}
+
+for tool in yosys iverilog vvp; do
+  command -v "$tool" >/dev/null || fail "missing tool: $tool"
+done
+[ -f "$cell_models" ] || fail "missing cell models: $cell_models"
+[ -f "$rtl/frombork_sdm.sv" ] || fail "missing $rtl/frombork_sdm.sv"
+[ -f "$models/sdm_fault_pkg.sv" ] || fail "missing $models/sdm_fault_pkg.sv"
+
+mkdir -p "$build"
+rm -f "$build/frombork_sdm.v" "$build/fourstate.vvp" "$build/fourstate.log"
+
+rtl_files=("$rtl/sdm_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$(basename "$file")" = sdm_pkg.sv ] || rtl_files+=("$file")
+done
+
+# Icarus does not take the RTL's unpacked array ports, so the RTL is elaborated to plain Verilog first. proc turns
+# every if and case into multiplexers, which propagate an unknown select at least as far as the RTL would.
+yosys -q -l "$build/elaborate.log" -p "read_verilog tests/fourstate/blackboxes.v; \
+  read_slang ${rtl_files[*]} --top frombork_sdm; hierarchy -top frombork_sdm; proc; opt_clean; \
+  write_verilog -noattr $build/frombork_sdm.v" > /dev/null 2>&1 || { tail -20 "$build/elaborate.log"; fail "elaboration failed"; }
+
+model_files=("$models/sdm_fault_pkg.sv")
+for file in "$models"/*.sv; do
+  [ "$(basename "$file")" = sdm_fault_pkg.sv ] || model_files+=("$file")
+done
+
+# the kit's cell file is read as a library, so only the clock gate cell is taken from it
+if ! iverilog -g2012 -o "$build/fourstate.vvp" -s sdm_fourstate_tb -l "$cell_models" "$rtl/sdm_pkg.sv" \
+    "$build/frombork_sdm.v" "${model_files[@]}" tests/fourstate/sdm_fourstate_tb.sv > "$build/compile.log" 2>&1; then
+  grep -v "sorry: ifnone with an edge-sensitive path" "$build/compile.log" | tail -20
+  fail "compilation failed"
+fi
+
+status=0
+timeout 900 vvp -n "$build/fourstate.vvp" > "$build/fourstate.log" 2>&1 || status=$?
+tail -25 "$build/fourstate.log"
+if [ "$status" -ne 0 ] || ! grep -qx "FOURSTATE PASS" "$build/fourstate.log" \
+    || grep -qx "FOURSTATE FAIL" "$build/fourstate.log"; then
+  fail "simulation failed (exit $status)"
+fi
