@@ -2,8 +2,8 @@ Frombork-SDM interface
 ======================
 
 This is what a user of Frombork-SDM sees at its ports and registers. The function, schedule and timing that the ports
-follow are given in the Frombork-SDM specification. Widths are for ``LANES`` = 2 (16 lanes, 48 memories). At ``LANES``
-= 1 there are 8 lanes and 40 memories, and every width follows.
+follow are given in the Frombork-SDM specification. Widths are for ``LANES`` = 1, the value in the package, which
+gives 8 lanes and 40 memories. Every width follows ``LANES``; at 2 there are 16 lanes and 48 memories.
 
 Top-level ports
 ---------------
@@ -13,13 +13,13 @@ port               dir     clock    function
 ================== ======= ======== ===================================================================================
 ``core_clk``       in               core clock, 800 MHz
 ``core_rst_n``     in      async    core reset, active low, asserted asynchronously, released through a synchronizer
-``sym_data[447:0]`` in     core     lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
-``sym_valid[15:0]`` in     core     symbol of lane ``n`` valid; no backpressure
-``sym_start[15:0]`` in     core     block start of lane ``n``'s symbol, read only with its valid
-``llr_data[959:0]`` out    core     lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
-``llr_valid[15:0]`` out    core     LLRs of lane ``n`` valid
-``llr_start[15:0]`` out    core     block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
-``llr_window[127:0]`` out  core     window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
+``sym_data[223:0]`` in     core     lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
+``sym_valid[7:0]`` in      core     symbol of lane ``n`` valid; no backpressure
+``sym_start[7:0]`` in      core     block start of lane ``n``'s symbol, read only with its valid
+``llr_data[479:0]`` out    core     lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
+``llr_valid[7:0]`` out     core     LLRs of lane ``n`` valid
+``llr_start[7:0]`` out     core     block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
+``llr_window[63:0]`` out   core     window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
 ``hclk``           in               AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
 ``hresetn``        in      async    AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
 ``ahb_sel``        in      hclk     HSEL
@@ -91,7 +91,7 @@ registers. Reserved bits read 0 and ignore writes.
 ======= ================ ====== =================================================================== ===============
 offset  name             access fields                                                              reset
 ======= ================ ====== =================================================================== ===============
-0x000   ``ID``           RO     31:16 0x5344, 15:8 number of partitions (8), 7:0 ``LANES``          0x5344_0802
+0x000   ``ID``           RO     31:16 0x5344, 15:8 number of partitions (8), 7:0 ``LANES``          0x5344_0801
 0x004   ``CTRL``         WO     0 ``COMMIT``, 1 ``BIST_START``; write 1 to act, reads 0             0
 0x008   ``STATUS``       RO     0 ``COMMIT_BUSY``, 4 ``BIST_BUSY``, 5 ``BIST_DONE``,                0
                                 6 ``BIST_ABORTED``, 8 ``CORE_IN_RESET``
@@ -100,9 +100,9 @@ offset  name             access fields                                          
 0x018   ``TRANS_PRIOR``  RW     4:0 ``T(0)``, 12:8 ``T(1)``, 20:16 ``T(2)``, 28:24 ``T(3)``          0
 0x01C   ``WARMUP``       RW     7:0 warm-up length; a write below 16 stores 16, above 128 stores    128
                                 128
-0x020   ``LANE_ENABLE``  RW     15:0 enable of lane ``n`` in bit ``n``                               0x0000_FFFF
+0x020   ``LANE_ENABLE``  RW     7:0 enable of lane ``n`` in bit ``n``                                0x0000_00FF
 0x030   ``BIST_FAIL0``   RO     fail bits of memories 31 to 0                                       0
-0x034   ``BIST_FAIL1``   RO     15:0 fail bits of memories 47 to 32                                 0
+0x034   ``BIST_FAIL1``   RO     7:0 fail bits of memories 39 to 32                                  0
 ======= ================ ====== =================================================================== ===============
 
 ``CORE_IN_RESET`` is the core reset as synchronized into the ``hclk`` domain.
@@ -122,16 +122,17 @@ Writing 1 to ``BIST_START`` while ``BIST_BUSY`` is 0 and the core is out of rese
 ``BIST_DONE`` and ``BIST_ABORTED``, and starts one March C- run over all memories. At the end ``BIST_DONE`` is set,
 ``BIST_BUSY`` is cleared and ``BIST_FAIL0`` and ``BIST_FAIL1`` hold the result, bit ``m`` for memory ``m``.
 
-=== ================== ============================================================
-m   memory             instance
-=== ================== ============================================================
-6p  bank 0             partition ``p``, bank 0
-6p+1 bank 1            partition ``p``, bank 1
-6p+2 bank 2            partition ``p``, bank 2
-6p+3 bank 3            partition ``p``, bank 3
-6p+4 metrics, lane 0   partition ``p``, forward metrics of lane ``2p`` of the subsystem
-6p+5 metrics, lane 1   partition ``p``, forward metrics of lane ``2p + 1`` of the subsystem
-=== ================== ============================================================
+With ``E = 4 + LANES`` memories a partition (5 at ``LANES`` = 1):
+
+========== ================== ================================================================
+m          memory             instance
+========== ================== ================================================================
+E p        bank 0             partition ``p``, bank 0
+E p + 1    bank 1             partition ``p``, bank 1
+E p + 2    bank 2             partition ``p``, bank 2
+E p + 3    bank 3             partition ``p``, bank 3
+E p + 4 + l metrics of lane l partition ``p``, forward metrics of lane ``LANES p + l`` of the subsystem
+========== ================== ================================================================
 
 Where requests meet
 -------------------

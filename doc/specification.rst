@@ -1,15 +1,17 @@
 Frombork-SDM specification
 ==========================
 
-Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. It takes sixteen lanes of 4D symbols, one
-symbol a lane a cycle at 800 MHz, and returns twelve 5-bit LLRs for every symbol, 192 LLRs a cycle. Each polarization
+Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. It takes eight lanes of 4D symbols, one
+symbol a lane a cycle at 800 MHz, and returns twelve 5-bit LLRs for every symbol, 96 LLRs a cycle. Each polarization
 carries probabilistically shaped 64-QAM whose two quadrant bits are coded differentially, because carrier recovery leaves
 a four-fold phase ambiguity. The quadrant bits are decoded by a sliding-window max-log forward-backward recursion over
 the four quadrant-rotation states of each polarization. The amplitude bits are taken from the branch metrics.
 
 The subsystem is built in ASAP7 as eight copies of one hardened partition, ``sdm_partition`` (instances ``u_part0`` to
 ``u_part7``), on either side of a vertical spine that forms the top level, ``frombork_sdm``. Each partition serves
-``LANES`` lanes (2, set in the package ``sdm_pkg``) and holds six SRAMs. The spine holds lane distribution and
+``LANES`` lanes and holds ``4 + LANES`` SRAMs. ``LANES`` is set in the package ``sdm_pkg`` to 1, which brings the
+subsystem nearest the planned total of about 228,000 cells (see 'Sizes and margins'), so the subsystem has 8 lanes and
+40 SRAMs. Everything below holds for ``LANES`` = 2 as well, with 16 lanes and 48 SRAMs. The spine holds lane distribution and
 collection, the AHB-Lite register file, the configuration transfer, the memory BIST controller, reset synchronizers and
 scan access. The ports and registers are listed in the Frombork-SDM interface description.
 
@@ -167,7 +169,7 @@ Window schedule
 ---------------
 
 A window is 128 consecutive positions of a partition's slot counter, one position a cycle, valid or not. Window ``w``
-is written in slot ``w``. Both lanes of a partition share the counter, because one bank word holds both lanes' symbols
+is written in slot ``w``. The lanes of a partition share the counter, because one bank word holds all its lanes' symbols
 of a position. The windows are counted from the core reset, and ``llr_window`` carries the window index modulo 256.
 
 In slot ``s`` each of the four single-port banks does one job.
@@ -247,7 +249,7 @@ after a core reset.
   first valid LLR after the reset.
 * The window counter starts at 0 for window 0. Output slots before window 0's carry no valid LLR.
 
-Symbols sampled before edge 64 are dropped. All sixteen lanes have the same phase and latency.
+Symbols sampled before edge 64 are dropped. All lanes have the same phase and latency.
 
 Latency
 ~~~~~~~
@@ -284,7 +286,7 @@ Memories
 =============== ========================== ============== ===========================================================
 memory          macro                      count          use
 =============== ========================== ============== ===========================================================
-sample bank     ``fakeram7_128x64``         4 a partition  one window of both lanes' input
+sample bank     ``fakeram7_128x64``         4 a partition  one window of its lanes' input
 forward metrics ``fakeregfile_128x64``      1 a lane       one window of forward state metrics
 =============== ========================== ============== ===========================================================
 
@@ -300,7 +302,7 @@ macro by its kit name. The simulation models of both macros are the project's ow
 Memory BIST
 -----------
 
-The BIST controller (``sdm_mbist_ctrl``) in the spine runs March C- on all 48 memories at once::
+The BIST controller (``sdm_mbist_ctrl``) in the spine runs March C- on all memories at once::
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0)
 
@@ -312,9 +314,9 @@ each of their six memories (``bist_fail``). A single-port bank performs every op
 memory writes through its write port and reads through its read port.
 
 The run ends after the last operation has reached every partition and its compare has settled (the controller waits a
-fixed 16 cycles). The controller then samples all 48 fail bits, releases ``bist_mode``, and sends the result to the
-``hclk`` domain. Memory ``m = 6 p + k`` is bank ``k`` (``k`` 0 to 3) or the forward-metric memory of lane ``k - 4``
-of partition ``p``, and its fail bit is bit ``m`` of the result. A whole run, from the start write to done, takes
+fixed 16 cycles). The controller then samples all fail bits, releases ``bist_mode``, and sends the result to the
+``hclk`` domain. Memory ``m = (4 + LANES) p + k`` is bank ``k`` (``k`` 0 to 3) or the forward-metric memory of lane
+``k - 4`` of partition ``p``, and its fail bit is bit ``m`` of the result. A whole run, from the start write to done, takes
 about 1,310 core cycles, against the limit of 4,000.
 
 Spine
@@ -327,8 +329,8 @@ The symbol ports are registered in the north band and sent down the spine throug
 partitions of row ``r`` (``u_part(2r)`` west and ``u_part(2r+1)`` east) receive them ``2 + r`` cycles after the port.
 The LLRs of row ``r`` pass ``4 - r`` row stages to the south band and its port register, ``5 - r`` cycles. The core
 reset after its synchronizer, the configuration bundle and the BIST broadcast use the same input stages as the symbols,
-and the fail bits return over the same output stages as the LLRs. Lane ``n`` of the subsystem is lane ``n mod 2`` of
-partition ``n / 2``.
+and the fail bits return over the same output stages as the LLRs. Lane ``n`` of the subsystem is lane ``n mod LANES`` of
+partition ``n / LANES``.
 
 Resets
 ~~~~~~

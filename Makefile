@@ -1,0 +1,200 @@
+THREADS ?= 8
+YOSYS_THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+export TMPDIR := /tmp
+
+PARTITION := sdm_partition
+TOP := frombork_sdm
+PARTITION_RTL ?= rtl/sdm_pkg.sv $(filter-out rtl/sdm_pkg.sv,$(wildcard rtl/*.sv))
+TOP_RTL ?= $(PARTITION_RTL)
+
+LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib.gz))) \
+              $(addprefix build/lib/,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[STF][STF]_nldm_220123.lib)))
+
+.PHONY: all partition-place top-place ci check-targets test clean libs \
+        partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
+        partition-global-place partition-report partition-views \
+        top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report
+
+all: partition-place top-place
+
+# run-time copies of the kit's liberty
+libs: $(LIB_COPIES)
+
+build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# content stamps
+# a stage is redone when the content of a source changes, not its date
+SUMS := $(BUILD)/sums
+sums = $(addprefix $(SUMS)/,$(addsuffix .md5,$(1)))
+
+$(SUMS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(SUMS)/%.md5
+
+# stage runner: each stage reads the previous checkpoint and writes its own
+openroad_stage_command = DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  -log $(BUILD)/$(1)/$(3).log flow/$(2).tcl
+
+define openroad_stage
+	@mkdir -p $(@D)
+	$(call openroad_stage_command,$(1),$(2),$(2))
+endef
+
+FLOW_COMMON := flow/platform.tcl flow/common.tcl
+
+# partition
+PARTITION_DIR := $(BUILD)/$(PARTITION)
+PARTITION_SDC := constraints/$(PARTITION).sdc constraints/$(PARTITION)_scan.sdc
+
+$(PARTITION_DIR)/synth.v: $(call sums,$(PARTITION_RTL)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
+	@mkdir -p $(@D)
+	DESIGN=$(PARTITION) OUT_DIR=$(@D) YOSYS_THREADS=$(YOSYS_THREADS) RTL_FILES="$(PARTITION_RTL)" \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(PARTITION_DIR)/scan.odb: $(PARTITION_DIR)/synth.v $(call sums,flow/scan_swap.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(PARTITION),scan_swap)
+
+$(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/scan.odb $(call sums,flow/floorplan.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),floorplan)
+
+$(PARTITION_DIR)/macros.odb: $(PARTITION_DIR)/floorplan.odb $(call sums,flow/macros.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(PARTITION),macros)
+
+$(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/macros.odb $(call sums,flow/pdn.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(PARTITION),pdn)
+
+$(PARTITION_DIR)/pins.odb: $(PARTITION_DIR)/pdn.odb $(call sums,flow/pins.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(PARTITION),pins)
+
+$(PARTITION_DIR)/global_place.odb: $(PARTITION_DIR)/pins.odb $(call sums,flow/global_place.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),global_place)
+
+$(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/global_place.odb $(call sums,flow/place.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),place)
+
+$(PARTITION_DIR)/place_timing.rpt: $(PARTITION_DIR)/place.odb $(call sums,flow/report.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),report)
+
+partition-synth: $(PARTITION_DIR)/synth.v
+partition-scan: $(PARTITION_DIR)/scan.odb
+partition-floorplan: $(PARTITION_DIR)/floorplan.odb
+partition-macros: $(PARTITION_DIR)/macros.odb
+partition-pins: $(PARTITION_DIR)/pins.odb
+partition-pdn: $(PARTITION_DIR)/pdn.odb
+partition-global-place: $(PARTITION_DIR)/global_place.odb
+partition-place: $(PARTITION_DIR)/place_timing.rpt $(PARTITION_DIR)/place.png
+partition-report: $(PARTITION_DIR)/place_timing.rpt
+
+# partition views for the top
+# one session a corner, from the placed partition
+$(PARTITION_DIR)/sdm_partition_%.lib: $(PARTITION_DIR)/place.odb flow/views.tcl $(FLOW_COMMON) $(PARTITION_SDC)
+	CORNER=$* $(call openroad_stage_command,$(PARTITION),views,views_$*)
+
+$(PARTITION_DIR)/sdm_partition.lef: $(PARTITION_DIR)/sdm_partition_SS.lib
+
+partition-views: $(PARTITION_DIR)/sdm_partition_SS.lib $(PARTITION_DIR)/sdm_partition_FF.lib $(PARTITION_DIR)/sdm_partition_TT.lib
+
+# top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_SDC := constraints/$(TOP).sdc constraints/$(TOP)_scan.sdc
+PARTITION_VIEWS := $(PARTITION_DIR)/sdm_partition.lef $(PARTITION_DIR)/sdm_partition_SS.lib
+
+$(TOP_DIR)/synth.v: $(call sums,$(TOP_RTL)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
+	@mkdir -p $(@D)
+	DESIGN=$(TOP) OUT_DIR=$(@D) YOSYS_THREADS=$(YOSYS_THREADS) BLACK_BOXES=$(PARTITION) RTL_FILES="$(TOP_RTL)" \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/synth.v $(PARTITION_VIEWS) $(call sums,flow/scan_swap.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(TOP),scan_swap)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/scan.odb $(call sums,flow/top_floorplan.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),top_floorplan)
+
+$(TOP_DIR)/macros.odb: $(TOP_DIR)/floorplan.odb $(call sums,flow/top_macros.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(TOP),top_macros)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/macros.odb $(call sums,flow/top_pdn.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(TOP),top_pdn)
+
+$(TOP_DIR)/pins.odb: $(TOP_DIR)/pdn.odb $(call sums,flow/top_pins.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(TOP),top_pins)
+
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/pins.odb $(call sums,flow/global_place.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),global_place)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call sums,flow/place.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),place)
+
+$(TOP_DIR)/place_timing.rpt: $(TOP_DIR)/place.odb $(call sums,flow/report.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),report)
+
+top-synth: $(TOP_DIR)/synth.v
+top-scan: $(TOP_DIR)/scan.odb
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-macros: $(TOP_DIR)/macros.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-pins: $(TOP_DIR)/pins.odb
+top-global-place: $(TOP_DIR)/global_place.odb
+top-place: $(TOP_DIR)/place_timing.rpt $(TOP_DIR)/place.png
+top-report: $(TOP_DIR)/place_timing.rpt
+
+# layout pictures
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place_timing.rpt $(call sums,flow/picture.py)
+	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(PARTITION_DIR)/place.def -rd png_file=$@ -rd lef_files="$(KIT_LEFS)"
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/place_timing.rpt $(call sums,flow/picture.py)
+	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(TOP_DIR)/place.def -rd png_file=$@ \
+	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/sdm_partition.lef)"
+
+# continuous integration: the partition through global placement
+ci: $(PARTITION_DIR)/global_place.odb
+	$(call openroad_stage,$(PARTITION),ci_check)
+	@if grep -E '^\[WARNING STA-[0-9]+\].*not found' $(PARTITION_DIR)/ci_check.log; then \
+	  echo "ci: a constraint matches nothing"; exit 1; fi
+	cd $(CURDIR) && CHECK_STAGE=global_place DESIGN=$(PARTITION) OUT_DIR=$(PARTITION_DIR) $(OPENROAD) -no_init -exit \
+	  -threads $(THREADS) -log $(PARTITION_DIR)/check_targets.log flow/check_targets.tcl
+
+# floorplan and scan targets of the placed levels
+check-targets: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
+	cd $(CURDIR) && DESIGN=$(PARTITION) OUT_DIR=$(PARTITION_DIR) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  -log $(PARTITION_DIR)/check_targets.log flow/check_targets.tcl
+	cd $(CURDIR) && DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  -log $(TOP_DIR)/check_targets.log flow/check_targets.tcl
+
+# the test command of the README: model, vectors, sign-off of function at both levels, the
+# partition's flow through global placement, early sign-off of both levels and the four-state run
+SIGNOFF_CORES ?= 8
+test:
+	python3 -m unittest discover -s model
+	python3 model/gen_vectors.py --check
+	python3 tests/gen_scenarios.py --check
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(TOP)
+	$(MAKE) ci
+	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/global_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(PARTITION).early
+	$(MAKE) $(TOP_DIR)/synth.v
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(TOP).early
+	tests/fourstate/run.sh
+
+clean:
+	rm -rf $(PARTITION_DIR) $(BUILD)/$(TOP)
