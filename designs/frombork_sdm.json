@@ -73,7 +73,8 @@
   "model": "model/sdm_model.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sdm_partition"
   ],
   "platform": "asap7",
   "flow": {

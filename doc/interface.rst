@@ -162,6 +162,9 @@ write to a read-only register or an unmapped offset          ignored, OKAY
 ``ahb_size`` other than 2                                    ERROR response (two cycles, ``ahb_readyout`` low in the first),
                                                              no effect
 transfer while ``ahb_sel`` is 0 or ``ahb_ready`` is 0        not taken
+transfer whose address phase was taken before ``hresetn``   completed with its data phase: the register file enters reset
+is sampled low                                               at the second ``hclk`` edge at which ``hresetn`` is low, so the
+                                                             bus must finish a transfer that it started
 transfer during ``hresetn``, or sampled at the first or     not taken; ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
 second ``hclk`` edge at which ``hresetn`` is high            ``ahb_rdata`` 0. The register file leaves reset at the third
                                                              such edge, which is the first that takes a transfer

@@ -88,10 +88,18 @@ def workload():
 
 # window edges, back-to-back starts and starts inside the warm-up
 
-EDGE_GAPS = {0: {0}, 1: {127}, 2: {0, 1, 126, 127}, 6: {0, 126}, 7: {0}, 11: {0, 127}, 13: {1, 126},
-             14: {127}}
-EDGE_STARTS = {3: {0}, 4: {127}, 5: {0, 1, 126, 127}, 6: {1, 127}, 7: {1, 8, 15}, 8: {15, 16, 23, 24},
-               9: {0}, 11: {0, 1, 126, 127}, 13: {0, 127}, 14: {0}}
+# gaps and block starts at fixed positions, by lane; eight lanes hold the cases of sixteen, several to a lane
+if LANES >= 16:
+    EDGE_GAPS = {0: {0}, 1: {127}, 2: {0, 1, 126, 127}, 6: {0, 126}, 7: {0}, 11: {0, 127}, 13: {1, 126},
+                 14: {127}}
+    EDGE_STARTS = {3: {0}, 4: {127}, 5: {0, 1, 126, 127}, 6: {1, 127}, 7: {1, 8, 15}, 8: {15, 16, 23, 24},
+                   9: {0}, 11: {0, 1, 126, 127}, 13: {0, 127}, 14: {0}}
+    WARMUP_LANE, START_LANE, SPARSE_LANE, RANDOM_LANE, DISABLED_LANE = 1, 9, 10, 12, 13
+else:
+    assert LANES >= 8
+    EDGE_GAPS = {0: {0, 1, 126, 127}, 1: {127}, 2: {127}, 3: {0, 126}, 7: {1, 126}}
+    EDGE_STARTS = {0: {8, 15, 16}, 2: {0, 1, 126}, 3: {1, 23, 24, 127}, 4: {0, 127}, 7: {0, 127}}
+    WARMUP_LANE, START_LANE, SPARSE_LANE, RANDOM_LANE, DISABLED_LANE = 1, 4, 5, 6, 7
 
 
 def edges():
@@ -100,32 +108,33 @@ def edges():
     sources = [SymbolSource(generator, 6 + lane % 5, 0.1) for lane in range(LANES)]
     schedule = [(0, Configuration(noise_scale=(0x10, 0x1C), amp_prior=(4, 0, 8, 2), trans_prior=(11, 27, 5, 16),
                                   warmup=16)),
-                (6, Configuration(noise_scale=(0x0C, 0x24), amp_prior=(0, 10, 20, 30), trans_prior=(0, 9, 30, 2),
-                                  warmup=24, lane_enable=0xDFFF))]
+                # priors that favour the outer levels give negative level thresholds
+                (6, Configuration(noise_scale=(0x0C, 0x10), amp_prior=(0, 0, 40, 40), trans_prior=(0, 9, 30, 2),
+                                  warmup=24, lane_enable=((1 << LANES) - 1) & ~(1 << DISABLED_LANE)))]
     configurations = model.window_configurations(schedule, windows)
 
     def pattern(lane, window, position):
         valid = int(position not in EDGE_GAPS.get(lane, ()))
         start = int(position in EDGE_STARTS.get(lane, ()))
-        if lane == 1 and window > 0:
+        if lane == WARMUP_LANE and window > 0:
             # the first valid symbol of the window is the last one that its warm-up takes
             valid = int(configurations[window].warmup - 1 <= position < WINDOW - 1)
-        if lane == 9 and window in (2, 3):
+        if lane == START_LANE and window in (2, 3):
             start = 1
-        if lane == 10:
+        if lane == SPARSE_LANE:
             if window in (2, 7):
                 valid = 0
             elif window == 4:
                 valid = int(position in (0, 127))
             start = int(position in (0, 127) and window in (4, 5))
-        if lane == 12:
+        if lane == RANDOM_LANE:
             valid = int(generator.random() < 0.5)
             start = int(generator.random() < 0.05)
         return valid, start
 
     def silent(lane, window, position):
         # soft values of 0 carry no quadrant, so the warm-up seed alone decides these LLRs
-        return lane == 1 and position >= WINDOW - 3
+        return lane == WARMUP_LANE and position >= WINDOW - 3
 
     stimulus = build_stimulus(windows, generator, sources, pattern, silent)
     return stimulus, schedule

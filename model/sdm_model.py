@@ -1,5 +1,21 @@
+import pathlib
+import re
+
 WINDOW = 128
-LANES = 16
+
+
+def _package_lanes():
+    # the lane count follows the RTL package, so model, vectors and design never disagree
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "sdm_pkg.sv"
+    text = package.read_text()
+    lanes = re.search(r"localparam int LANES = (\d+);", text)
+    partitions = re.search(r"localparam int PARTITIONS = (\d+);", text)
+    if not lanes or not partitions:
+        raise RuntimeError(f"cannot read LANES and PARTITIONS from {package}")
+    return int(lanes.group(1)) * int(partitions.group(1))
+
+
+LANES = _package_lanes()
 SOFT_WIDTH = 7
 SYMBOL_WIDTH = 28
 LLR_WORD_WIDTH = 60

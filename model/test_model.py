@@ -4,7 +4,9 @@ import unittest
 
 import gen_vectors
 import sdm_model as model
-from sdm_model import WINDOW, Configuration
+from sdm_model import LANES, WINDOW, Configuration
+
+ALL_LANES = (1 << LANES) - 1
 
 
 def rotate(in_phase, quadrature, turns):
@@ -318,7 +320,7 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(with_start[1][5], (0, 0, 0, 0))
 
     def test_disabled_lane(self):
-        disabled = Configuration(noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), lane_enable=0xFFFE)
+        disabled = Configuration(noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), lane_enable=ALL_LANES & ~1)
         configurations = [self.configuration, disabled, self.configuration, self.configuration]
         outputs = model.lane_model(self.windows, configurations, lane=0)
         self.assertTrue(all(output == (0, 0, 0, 0) for output in outputs[1]))
@@ -352,19 +354,20 @@ class PortTest(unittest.TestCase):
         windows = 3
         stimulus = []
         for edge in range(model.FIRST_SYMBOL_EDGE + windows * WINDOW):
-            stimulus.append((generator.randrange(1 << 448), generator.randrange(1 << 16), generator.randrange(1 << 16)))
+            stimulus.append((generator.randrange(1 << (model.SYMBOL_WIDTH * LANES)), generator.randrange(1 << LANES),
+                             generator.randrange(1 << LANES)))
         schedule = [(0, Configuration(noise_scale=(9, 17), trans_prior=(1, 2, 3, 4), warmup=16))]
-        expected = model.subsystem_model(stimulus, schedule, lanes=16)
+        expected = model.subsystem_model(stimulus, schedule, lanes=LANES)
         self.assertEqual(len(expected), 64 + 128 + 534 + 1)
         first_valid = min(edge for edge, line in enumerate(expected) if line[1])
         self.assertEqual(first_valid, 64 + 127 + 534 - 254)
         for edge, (data, valid, start, window) in enumerate(expected):
-            for lane in range(16):
+            for lane in range(LANES):
                 if not (valid >> lane) & 1:
                     self.assertEqual((data >> (60 * lane)) & ((1 << 60) - 1), 0)
                     self.assertEqual((start >> lane) & 1, 0)
                     self.assertEqual((window >> (8 * lane)) & 0xFF, 0)
-        for lane in (0, 7, 15):
+        for lane in (0, LANES // 2 - 1, LANES - 1):
             for position in (0, 1, 126, 127):
                 line = expected[model.output_edge(1, position)]
                 stimulus_valid = (stimulus[model.input_edge(1, position)][1] >> lane) & 1
@@ -374,17 +377,17 @@ class PortTest(unittest.TestCase):
         self.assertEqual(model.output_edge(0, 0) - model.input_edge(0, 0), 534)
 
     def test_register_encoding(self):
-        configuration = Configuration.from_registers(0x1234, 0x3F2A1505, 0x1F0A0301, 7, 0x1FFFF)
+        configuration = Configuration.from_registers(0x1234, 0x3F2A1505, 0x1F0A0301, 7, (ALL_LANES << 1) | 1)
         self.assertEqual(configuration.noise_scale, (0x34, 0x12))
         self.assertEqual(configuration.amp_prior, (5, 0x15, 0x2A, 0x3F))
         self.assertEqual(configuration.trans_prior, (1, 3, 10, 31))
         self.assertEqual(configuration.warmup, 16)
-        self.assertEqual(configuration.lane_enable, 0xFFFF)
+        self.assertEqual(configuration.lane_enable, ALL_LANES)
         self.assertEqual(model.stored_warmup(200), 128)
         self.assertEqual(Configuration.from_registers(*configuration.registers().values()), configuration)
         self.assertEqual(model.DEFAULT_CONFIGURATION.registers(),
                          {"NOISE_SCALE": 0x4040, "AMP_PRIOR": 0, "TRANS_PRIOR": 0, "WARMUP": 128,
-                          "LANE_ENABLE": 0xFFFF})
+                          "LANE_ENABLE": ALL_LANES})
 
     def test_llr_word_layout(self):
         word = model.llr_word(((1, -1, 2, -2, 15, -16), (0, 0, 0, 0, 0, -1)))

@@ -23,6 +23,7 @@ module sdm_config_sync
 );
 
   localparam int HOLD_WIDTH = $clog2(COMMIT_HOLD_CYCLES);
+  localparam int SHADOW_RESET_DELAY = 2;
 
   logic [2*SCALE_WIDTH-1:0] shadow_noise_scale;
   logic [4*AMP_PRIOR_WIDTH-1:0] shadow_amp_prior;
@@ -30,6 +31,8 @@ module sdm_config_sync
   logic [WARMUP_WIDTH-1:0] shadow_warmup;
   logic [TOTAL_LANES-1:0] shadow_lane_enable;
   logic commit_toggle;
+  logic [SHADOW_RESET_DELAY-1:0] reset_delay;
+  logic shadow_reset_n;
   logic in_flight;
   logic commit_held;
   logic commit_sent;
@@ -67,20 +70,23 @@ module sdm_config_sync
   assign send = (load_shadow && core_ready) || core_release;
   assign commit_busy = commit_held || commit_sent;
 
-  // a commit waits while a transfer is in flight, because the core may still be sampling the shadow; while the
-  // core is in reset the shadow is loaded at once and sent when it leaves reset
+  // The shadow and the commit toggle enter reset two cycles after the rest and hold until then. By that time the
+  // core has seen hresetn and loads nothing, so a commit sent just before the reset is loaded whole or not at all.
   always_ff @(posedge hclk) begin
-    if (!hreset_n) begin
+    reset_delay <= {reset_delay[SHADOW_RESET_DELAY-2:0], hreset_n};
+  end
+
+  assign shadow_reset_n = hreset_n || reset_delay[SHADOW_RESET_DELAY-1];
+
+  always_ff @(posedge hclk) begin
+    if (!shadow_reset_n) begin
       shadow_noise_scale <= DEFAULT_NOISE_SCALE;
       shadow_amp_prior <= DEFAULT_AMP_PRIOR;
       shadow_trans_prior <= DEFAULT_TRANS_PRIOR;
       shadow_warmup <= DEFAULT_WARMUP;
       shadow_lane_enable <= DEFAULT_LANE_ENABLE;
       commit_toggle <= 1'b0;
-      in_flight <= 1'b0;
-      commit_held <= 1'b0;
-      commit_sent <= 1'b0;
-    end else begin
+    end else if (hreset_n) begin
       if (load_shadow) begin
         shadow_noise_scale <= noise_scale;
         shadow_amp_prior <= amp_prior;
@@ -91,6 +97,17 @@ module sdm_config_sync
       if (send) begin
         commit_toggle <= !commit_toggle;
       end
+    end
+  end
+
+  // a commit waits while a transfer is in flight, because the core may still be sampling the shadow; while the
+  // core is in reset the shadow is loaded at once and sent when it leaves reset
+  always_ff @(posedge hclk) begin
+    if (!hreset_n) begin
+      in_flight <= 1'b0;
+      commit_held <= 1'b0;
+      commit_sent <= 1'b0;
+    end else begin
       if (send) begin
         in_flight <= 1'b1;
       end else if (ack_event) begin

@@ -1,7 +1,7 @@
 package sdm_pkg;
 
   // size
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int PARTITIONS = 8;
   localparam int TOTAL_LANES = LANES * PARTITIONS;
   localparam int MEMORIES_PER_PARTITION = 4 + LANES;

@@ -29,6 +29,7 @@ module frombork_sdm_tb;
   localparam int EVENT_BIST_WAIT = 12;
   localparam int EVENT_MEASURE = 13;
   localparam int EVENT_END = 14;
+  localparam int EVENT_FAULT_SET = 17;
   localparam logic [31:0] AFTER = 32'hFFFF_FFFF;
 
   // expected line flags
@@ -54,7 +55,8 @@ module frombork_sdm_tb;
   localparam logic [11:0] ADDRESS_LANE_ENABLE = 12'h020;
   localparam logic [11:0] ADDRESS_BIST_FAIL0 = 12'h030;
   localparam logic [11:0] ADDRESS_BIST_FAIL1 = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h5344_0802;
+  localparam logic [31:0] ID_VALUE = {16'h5344, 8'(PARTITIONS), 8'(LANES)};
+  localparam logic [31:0] ALL_LANES = 32'((64'd1 << TOTAL_LANES) - 1);
   localparam int STATUS_COMMIT_BUSY = 0;
   localparam int STATUS_BIST_BUSY = 4;
   localparam int STATUS_BIST_DONE = 5;
@@ -85,6 +87,8 @@ module frombork_sdm_tb;
     logic expect_error;
     logic other_wait;
     logic withdraw;
+    logic unchecked;
+    logic early;
     logic [1:0] tag;
   } transfer_t;
 
@@ -415,6 +419,7 @@ module frombork_sdm_tb;
   logic wait_response = 1'b0;
   bit ahb_flush = 1'b0;
   bit hreset_release_request = 1'b0;
+  int release_probes = 0;
   int hreset_low_edges = 0;
   bit poll_running = 1'b0;
   bit poll_met = 1'b0;
@@ -430,10 +435,21 @@ module frombork_sdm_tb;
   end
 
   function automatic bit ahb_idle();
-    return transfer_queue.size() == 0 && !address_phase.valid && !data_phase.valid && !poll_running;
+    return transfer_queue.size() == 0 && !address_phase.valid && !data_phase.valid && !poll_running
+           && release_probes == 0;
   endfunction
 
+  // The transfers sampled at the first and second hclk edges with hresetn high are not taken and get an OKAY with
+  // zero read data; the first transfer of the queue goes at the third.
   function automatic transfer_t next_transfer();
+    transfer_t probe;
+    if (release_probes > 0) begin
+      release_probes--;
+      if (release_probes == 1) probe = make_transfer(1'b0, ADDRESS_ID, 0, 32'hFFFF_FFFF, 0);
+      else probe = make_transfer(1'b1, ADDRESS_NOISE_SCALE, 32'h0000_7E7E, 0, 0);
+      probe.early = 1'b1;
+      return probe;
+    end
     if (transfer_queue.size() > 0) return transfer_queue.pop_front();
     if (poll_running && !poll_met) return poll_template;
     return '0;
@@ -443,7 +459,8 @@ module frombork_sdm_tb;
     string name;
     name = $sformatf("%s of 0x%03h (size %0d, trans %0d)", transfer.write ? "write" : "read", transfer.address,
                      transfer.size, transfer.trans);
-    if (!transfer.sel || transfer.other_wait) return;
+    if (transfer.early) name = {name, " before the register file leaves reset"};
+    if (!transfer.sel || transfer.other_wait || transfer.unchecked) return;
     if (transfer.expect_error) begin
       if (sampled_resp !== 1'b1 || data_phase_waits != 1 || wait_response !== 1'b1)
         fail($sformatf("%s: expected a two-cycle ERROR response, saw %0d wait cycles, resp %b then %b", name,
@@ -482,12 +499,15 @@ module frombork_sdm_tb;
     if (hreset_release_request) begin
       hreset_release_request = 1'b0;
       hresetn = 1'b1;
+      release_probes = 2;
     end
+    // The register file sees hresetn two edges late, so a transfer whose address it sampled before then still
+    // gets its write data; the bus then stays idle. Nothing of either transfer is checked.
     if (ahb_flush) begin
       ahb_flush = 1'b0;
-      address_phase = '0;
+      if (sampled_ready) address_phase.unchecked = 1'b1;
+      else address_phase = '0;
       data_phase = '0;
-      sampled_ready = 1'b1;
     end
     if (sampled_ready) begin
       if (data_phase.valid) complete_transfer(data_phase);
@@ -616,6 +636,7 @@ module frombork_sdm_tb;
         hresetn = 1'b0;
         hreset_low_edges = 0;
         ahb_flush = 1'b1;
+        release_probes = 0;
         transfer_queue.delete();
         poll_running = 1'b0;
       end
@@ -625,6 +646,10 @@ module frombork_sdm_tb;
       end
       EVENT_FAULT: inject_fault(argument[0], argument[1], argument[2], argument[3]);
       EVENT_FAULT_CLEAR: clear_faults();
+      EVENT_FAULT_SET: begin
+        inject_fault(-1, argument[2], argument[3], argument[4]);
+        sdm_fault_pkg::fault_memories = {argument[1], argument[0]};
+      end
       EVENT_BIST_START: begin
         transfer_t start;
         start = make_transfer(1'b1, ADDRESS_CTRL, 32'h2, 0, 0);
@@ -667,6 +692,7 @@ module frombork_sdm_tb;
 
   task automatic clear_faults();
     sdm_fault_pkg::fault_memory = -1;
+    sdm_fault_pkg::fault_memories = '0;
   endtask
 
   // built-in plan of the ahb run
@@ -698,8 +724,10 @@ module frombork_sdm_tb;
   task automatic build_ahb_plan();
     logic [31:0] error_attribute;
     logic [31:0] busy_mask;
+    logic [31:0] bist_end_mask;
     error_attribute = 32'h1 << ATTRIBUTE_ERROR;
     busy_mask = (32'h1 << STATUS_COMMIT_BUSY) | (32'h1 << STATUS_BIST_BUSY);
+    bist_end_mask = (32'h1 << STATUS_BIST_DONE) | (32'h1 << STATUS_BIST_ABORTED);
 
     // reset values, read while the core is still in reset
     add_event(EVENT_AHB_RESET_RELEASE, AFTER, 0, 8);
@@ -709,7 +737,7 @@ module frombork_sdm_tb;
     add_read(ADDRESS_AMP_PRIOR, 0);
     add_read(ADDRESS_TRANS_PRIOR, 0);
     add_read(ADDRESS_WARMUP, 128);
-    add_read(ADDRESS_LANE_ENABLE, 32'h0000_FFFF);
+    add_read(ADDRESS_LANE_ENABLE, ALL_LANES);
     add_read(ADDRESS_BIST_FAIL0, 0);
     add_read(ADDRESS_BIST_FAIL1, 0);
     add_read(ADDRESS_CTRL, 0);
@@ -728,7 +756,7 @@ module frombork_sdm_tb;
     add_write(ADDRESS_WARMUP, 32'h0000_0041);
     add_read(ADDRESS_WARMUP, 32'h0000_0041);
     add_write(ADDRESS_LANE_ENABLE, 32'h0000_5AA5);
-    add_read(ADDRESS_LANE_ENABLE, 32'h0000_5AA5);
+    add_read(ADDRESS_LANE_ENABLE, 32'h0000_5AA5 & ALL_LANES);
     add_write(ADDRESS_NOISE_SCALE, 32'h0000_3C5A);
     add_write(ADDRESS_NOISE_SCALE, 32'h0000_0102);
     add_read(ADDRESS_NOISE_SCALE, 32'h0000_0102);
@@ -743,7 +771,7 @@ module frombork_sdm_tb;
     add_read(ADDRESS_AMP_PRIOR, 32'h3F3F_3F3F);
     add_read(ADDRESS_TRANS_PRIOR, 32'h1F1F_1F1F);
     add_read(ADDRESS_WARMUP, 32'h0000_0080);
-    add_read(ADDRESS_LANE_ENABLE, 32'h0000_FFFF);
+    add_read(ADDRESS_LANE_ENABLE, ALL_LANES);
     add_write(ADDRESS_WARMUP, 32'h0000_0081);
     add_read(ADDRESS_WARMUP, 32'h0000_0080);
     add_write(ADDRESS_WARMUP, 32'h0000_0010);
@@ -827,15 +855,14 @@ module frombork_sdm_tb;
     // commit and BIST start in one write both act
     add_write(ADDRESS_LANE_ENABLE, 32'h0000_FFFF);
     add_write(ADDRESS_CTRL, 32'h0000_0003);
-    add_read(ADDRESS_STATUS, busy_mask, busy_mask | (32'h1 << STATUS_BIST_DONE));
+    add_read(ADDRESS_STATUS, busy_mask, busy_mask | bist_end_mask);
     add_write(ADDRESS_CTRL, 32'h0000_0002);
-    add_read(ADDRESS_STATUS, busy_mask, busy_mask | (32'h1 << STATUS_BIST_DONE));
-    add_event(EVENT_POLL, AFTER, 0, ADDRESS_STATUS, busy_mask | (32'h1 << STATUS_BIST_DONE),
-              32'h1 << STATUS_BIST_DONE, 2500);
+    add_read(ADDRESS_STATUS, busy_mask, busy_mask | bist_end_mask);
+    add_event(EVENT_POLL, AFTER, 0, ADDRESS_STATUS, busy_mask | bist_end_mask, 32'h1 << STATUS_BIST_DONE, 2500);
     add_read(ADDRESS_BIST_FAIL0, 0);
     add_read(ADDRESS_BIST_FAIL1, 0);
 
-    // transfers during hresetn are not taken, and an access in the first cycle after it is
+    // transfers during hresetn and at the two edges after it are not taken, and the access at the third edge is
     add_event(EVENT_SYNC, AFTER, 0);
     add_event(EVENT_AHB_RESET_ASSERT, AFTER, 0);
     add_event(EVENT_WRITE, AFTER, 8, ADDRESS_NOISE_SCALE, 32'h0000_7E7E);

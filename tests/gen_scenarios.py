@@ -38,6 +38,7 @@ MEASURE = 13
 END = 14
 READ_EITHER = 15
 WAIT_CORE = 16
+FAULT_SET = 17
 
 # registers
 ID = 0x000
@@ -51,7 +52,11 @@ LANE_ENABLE = 0x020
 BIST_FAIL0 = 0x030
 BIST_FAIL1 = 0x034
 CONFIG_REGISTERS = (NOISE_SCALE, AMP_PRIOR, TRANS_PRIOR, WARMUP, LANE_ENABLE)
-ID_VALUE = 0x5344_0802
+PARTITIONS = 8
+LANES_PER_PARTITION = LANES // PARTITIONS
+MEMORIES_PER_PARTITION = 4 + LANES_PER_PARTITION
+ALL_LANES = (1 << LANES) - 1
+ID_VALUE = 0x5344_0000 | PARTITIONS << 8 | LANES_PER_PARTITION
 
 COMMIT_BUSY = 1 << 0
 BIST_BUSY = 1 << 4
@@ -111,7 +116,7 @@ class SymbolSource:
         return model.symbol_word(*values)
 
 
-def random_configuration(generator, lane_enable=(1 << LANES) - 1):
+def random_configuration(generator, lane_enable=ALL_LANES):
     return Configuration(noise_scale=(generator.randrange(8, 64), generator.randrange(8, 64)),
                          amp_prior=tuple(generator.randrange(64) for _ in range(4)),
                          trans_prior=tuple(generator.randrange(32) for _ in range(4)),
@@ -346,12 +351,12 @@ def config_scenario():
     scenario = Scenario("config", 3)
     generator = scenario.generator
     initial = random_configuration(generator)
-    first = random_configuration(generator, lane_enable=0xF7FF)
-    junk = random_configuration(generator, lane_enable=0x0F0F)
+    first = random_configuration(generator, lane_enable=ALL_LANES & ~(1 << (LANES - 5)))
+    junk = random_configuration(generator, lane_enable=ALL_LANES & 0x0F0F)
     second = Configuration(noise_scale=(0x24, 0x30), amp_prior=(3, 9, 27, 60), trans_prior=(20, 1, 0, 31),
-                           warmup=16, lane_enable=0xFFFF)
+                           warmup=16, lane_enable=ALL_LANES)
     third = Configuration(noise_scale=(0x0A, 0x3F), amp_prior=(63, 0, 31, 1), trans_prior=(0, 17, 4, 9),
-                          warmup=128, lane_enable=0x7FFE)
+                          warmup=128, lane_enable=ALL_LANES & ~1 & ~(1 << (LANES - 1)))
 
     scenario.start(initial)
     scenario.write(WARMUP, 3)
@@ -498,7 +503,7 @@ def resets_ahb_scenario():
     scenario.read(AMP_PRIOR, 0)
     scenario.read(TRANS_PRIOR, 0)
     scenario.read(WARMUP, 128)
-    scenario.read(LANE_ENABLE, 0xFFFF)
+    scenario.read(LANE_ENABLE, ALL_LANES)
     scenario.read(BIST_FAIL0, 0)
     scenario.read(BIST_FAIL1, 0)
     scenario.write(NOISE_SCALE, 0x4040)
@@ -601,11 +606,17 @@ def resets_both_scenario():
 
 # memory BIST
 
-# memory, word address, bit, and 0 stuck at 0, 1 stuck at 1, 2 inverted
-FAULT_FIRST = (47, 1, 0, 1)
-FAULT_SECOND = (17, 9, 40, 0)
-FAULT_DURING_AHB_RESET = (34, 100, 7, 2)
-FAULT_LAST = (13, 127, 63, 0)
+def memory(partition, index):
+    return MEMORIES_PER_PARTITION * partition + index
+
+
+# memory, word address, bit, and 0 stuck at 0, 1 stuck at 1, 2 inverted; the fault during the AHB reset is in a
+# memory of BIST_FAIL1
+FAULT_FIRST = (memory(7, MEMORIES_PER_PARTITION - 1), 1, 0, 1)
+FAULT_SECOND = (memory(2, MEMORIES_PER_PARTITION - 1), 9, 40, 0)
+FAULT_DURING_AHB_RESET = (memory(6, 4), 100, 7, 2)
+FAULT_LAST = (memory(2, 1), 127, 63, 0)
+assert FAULT_DURING_AHB_RESET[0] >= 32
 
 
 def fail_words(faults):
@@ -647,9 +658,10 @@ def mbist_scenario():
     scenario.event(BIST_START, second_issue)
     scenario.event(BIST_WAIT, AFTER, 0, 0, 0, 2000)
 
-    # a failure in the second of two runs, then an AHB reset alone: the result comes back
-    scenario.event(FAULT, AFTER, 0, *FAULT_SECOND)
-    scenario.event(BIST_START, len(expected) + 10)
+    # a failure in the second of two runs, then an AHB reset alone: the result comes back. The fault goes in after
+    # the last output, because it also corrupts functional reads.
+    scenario.event(FAULT, len(expected) + 10, 0, *FAULT_SECOND)
+    scenario.event(BIST_START)
     scenario.event(BIST_WAIT, AFTER, 0, *fail_words([FAULT_SECOND]), 2000)
     scenario.event(FAULT_CLEAR)
     scenario.event(AHB_RESET_ASSERT, AFTER, 10)
@@ -682,6 +694,17 @@ def mbist_scenario():
     scenario.event(BIST_START)
     scenario.event(BIST_WAIT, AFTER, 0, *fail_words([FAULT_LAST]), 2000)
     scenario.event(FAULT_CLEAR)
+
+    # the memory map: run k has a fault in every memory whose index has bit k set, so each fail bit is seen set
+    # and clear and no two memories share a pattern
+    memories = MEMORIES_PER_PARTITION * PARTITIONS
+    for k in range((memories - 1).bit_length()):
+        faulty = [m for m in range(memories) if m >> k & 1]
+        mask = sum(1 << m for m in faulty)
+        scenario.event(FAULT_SET, AFTER, 0, mask & 0xFFFFFFFF, mask >> 32, 5 + 17 * k, 3 * k, k % 3)
+        scenario.event(BIST_START)
+        scenario.event(BIST_WAIT, AFTER, 0, *fail_words([(m,) for m in faulty]), 2000)
+        scenario.event(FAULT_CLEAR)
     scenario.event(END, AFTER)
     return scenario
 

@@ -9,33 +9,27 @@ package sdm_fault_pkg;
   } fault_kind_t;
 
   // Fault injection for the memory models. The testbench sets fault_memory to the index m of one memory
-  // (bit m of the bist status, 6p + k for bank k or 6p + 4 + l for the metric memory of lane l of
-  // partition p) and fault_address, fault_bit and fault_kind; every read of that word then returns that
-  // bit inverted (FAULT_INVERT) or stuck at 0 or 1. fault_memory = -1 injects nothing. Each model finds
-  // its own index from its instance path (u_partP, g_bank[K], g_lane[L]); a path without u_partP is
-  // partition 0.
+  // (bit m of the bist status, E p + k for bank k or E p + 4 + l for the metric memory of lane l of
+  // partition p, where E is MEMORIES_PER_PARTITION) and fault_address, fault_bit and fault_kind; every read
+  // of that word then returns that bit inverted (FAULT_INVERT) or stuck at 0 or 1. fault_memory = -1 injects
+  // nothing. Each model finds its own index from its instance path (u_partP, g_bank[K], g_lane[L]); a path
+  // without u_partP is partition 0. Bit m of fault_memories puts the same fault into memory m as well.
   int fault_memory = -1;
+  logic [63:0] fault_memories = '0;
   int fault_address = 0;
   int fault_bit = 0;
   fault_kind_t fault_kind = FAULT_INVERT;
 
-  // the number that follows the first match of key in path, or -1
+  // the number that follows the first match of key in path, or -1; Icarus has no getc, so atoi reads the digits
   function automatic int number_after(string path, string key);
-    int value;
-    int i;
-    value = -1;
-    for (int start = 0; start + key.len() <= path.len(); start++) begin
+    string digits;
+    for (int start = 0; start + key.len() < path.len(); start++) begin
       if (path.substr(start, start + key.len() - 1) == key) begin
-        value = 0;
-        i = start + key.len();
-        while (i < path.len() && path.getc(i) >= "0" && path.getc(i) <= "9") begin
-          value = value * 10 + int'(path.getc(i) - "0");
-          i++;
-        end
-        break;
+        digits = path.substr(start + key.len(), path.len() - 1);
+        return digits.atoi();
       end
     end
-    return value;
+    return -1;
   endfunction
 
   function automatic int memory_index(string path);
@@ -59,7 +53,7 @@ package sdm_fault_pkg;
 
   function automatic logic [63:0] faulty_read(int memory, int address, logic [63:0] word);
     logic [63:0] mask;
-    if (fault_memory < 0 || memory != fault_memory || address != fault_address) begin
+    if (memory < 0 || (memory != fault_memory && !fault_memories[memory]) || address != fault_address) begin
       return word;
     end
     mask = 64'd1 << fault_bit;

@@ -165,6 +165,9 @@ module sdm_fourstate_tb;
     repeat (10) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
+
+    // the register file takes its first transfer at the third edge with hresetn high
+    @(negedge hclk);
     read_known(12'h008, "STATUS", status);
     write_register(12'h018, 32'h0908_0706);
     write_register(12'h014, 32'h0A05_0201);

@@ -1,0 +1,90 @@
+# Frombork-SDM
+
+Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. Each lane takes one 4D symbol (four 7-bit
+soft values) a cycle at 800 MHz and returns twelve 5-bit LLRs: the two differentially coded quadrant bits of each
+polarization from a sliding-window max-log forward-backward recursion, and the four amplitude bits of each
+polarization from the branch metrics. It is built in ASAP7 as eight mirrored copies of one hardened partition,
+`sdm_partition`, around a spine, `frombork_sdm`, which holds lane distribution and collection, the AHB-Lite register
+file, the configuration transfer, the March C- memory BIST controller and scan access. With `LANES` = 1 (see below)
+the subsystem has 8 lanes, 96 LLRs a cycle and 40 SRAMs.
+
+![placed partition](doc/images/sdm_partition_place.png)
+
+The placed partition (run 2): four sample banks along the west edge with their pins east, the lane's forward-metric
+memory east of them, the datapath filling the rest, pins on the east (spine-facing) edge, M5 straps across the whole
+partition and M6 straps between the bands kept free for chip buses. `doc/images/frombork_sdm_place.png` shows the
+placed top. Both pictures are made by `flow/picture.py` (`make partition-place top-place`).
+
+**Status: not signed off.** The design is placed at both levels. Clock trees, scan stitching, routing, GDS and the
+whole sign-off run are not done yet, so no `signoff run` without `--only` or `--early` has been made.
+
+## Targets and results
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| LLRs per lane and cycle | at least 12 | 12 (96 LLRs a cycle over 8 lanes) | bench `workload`, run 3 |
+| lanes | 8 to 16 | 8 (`LANES` = 1) | bench `workload`, run 3 |
+| latency, symbol in to its LLRs out | at most 560 cycles | 534 cycles | bench `workload`, run 3 |
+| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 cycles (1,351 right after a core reset) | bench `mbist`, run 3 |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 75% | run 3 |
+| placed setup slack at SS, partition | within 5% of the period (-62 ps) | -3.9 ps (estimate: placement parasitics, ideal clock) | run 2 |
+| placed setup slack at SS, top | within 5% of the period | +193.9 ps (estimate, as above) | run 2 |
+| partition utilization and aspect | 52%, 1.3 to 1 | 51.9% at the floorplan, 1.305 | run 2 |
+| SLVT share | at most 35% | 0.0% partition, 0% top | run 2 |
+| scan | at most 64 pairs, 1,200 flops a chain | 64 ports declared; 4,009 partition flops (573 a chain on 7), 3,648 top flops; chains not stitched | run 2 |
+| cells | about 228,000 | 273,312 placed (257,458 after synthesis) | runs 1 and 2 |
+| setup and hold at every corner and mode, routed | no negative slack | not run | |
+| static IR drop | 1.5% a level | not run | |
+| DRC, LVS, antenna | clean | not run | |
+| SRAM path slack in func | at least 63 ps | not run | |
+
+Run records are in `runs/`: run 1 is the first synthesis and the choice of `LANES`, run 2 the placement of both
+levels, run 3 the bench and mutants at `LANES` = 1. Figures marked as estimates rest on placement parasitics and on the
+typical-only SRAM timing views.
+
+`LANES` is 1 because the first synthesis gave 60,294 cells a partition at 2, which puts the subsystem near 492,000
+cells against the specification's total of about 228,000. At 1 it comes to about 257,000 after synthesis.
+
+## Using it
+
+Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD,
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 (standard library only) and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+The test command, which `.ci/run` calls:
+
+    make test
+
+It runs the reference model's self-tests, checks that the committed vectors equal their generators' output, runs
+`signoff run --only lock,design,bench,mutants` on both levels, takes the partition through global placement with
+`make ci` (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, and then holds the design to the floorplan and scan targets with `flow/check_targets.tcl`), runs
+`signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the four-state Icarus
+simulation (`tests/fourstate/run.sh`).
+
+Other targets: `make partition-place`, `make top-place`, `make check-targets`, and a target for each stage
+(`partition-synth`, `partition-floorplan`, ...). Each stage writes `build/LEVEL/STAGE.odb`, and a stage is redone when
+the content of its sources changes. `build/` is meant to be a link to a cache folder outside the checkout.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `doc/` | specification, interface description (ports, registers, outcomes where requests meet), design review |
+| `rtl/` | SystemVerilog, one module a file; `sdm_pkg.sv` holds `LANES` |
+| `model/` | bit-exact reference model, its self-tests and the generator of the workload and edges vectors |
+| `tb/` | top-level testbench, the project's SRAM models with their fault-injection hook |
+| `tests/` | generated vectors (`tests/cases/`, with their generators), scenario generator, four-state simulation |
+| `constraints/` | SDC for each level, modes by case analysis, scan ports in a second file |
+| `flow/` | Yosys and OpenROAD stage scripts and checks |
+| `signoff/` | sign-off configurations and the specification's locked limits |
+| `designs/` | design descriptions for the sign-off command |
+| `runs/` | table of runs and run records |
+
+## Open items
+
+* Clock trees, scan stitching, hold repair, routing, GDS, the partition's abstract and timing views from the routed
+  database, flat timing, the scan shift and flat BIST simulations, and the full sign-off at both levels.
+* The top's three max-slew misses after placement (run 2).
+* Coverage has not been measured.
+* The partition's abstract LEF blocks all of M1 to M6, so the M6 bands are not yet open to the chip in it.
