@@ -8,37 +8,37 @@ gives 8 lanes and 40 memories. Every width follows ``LANES``; at 2 there are 16 
 Top-level ports
 ---------------
 
-================== ======= ======== ===================================================================================
-port               dir     clock    function
-================== ======= ======== ===================================================================================
-``core_clk``       in               core clock, 800 MHz
-``core_rst_n``     in      async    core reset, active low, asserted asynchronously, released through a synchronizer
-``sym_data[223:0]`` in     core     lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
-``sym_valid[7:0]`` in      core     symbol of lane ``n`` valid; no backpressure
-``sym_start[7:0]`` in      core     block start of lane ``n``'s symbol, read only with its valid
-``llr_data[479:0]`` out    core     lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
-``llr_valid[7:0]`` out     core     LLRs of lane ``n`` valid
-``llr_start[7:0]`` out     core     block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
-``llr_window[63:0]`` out   core     window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
-``hclk``           in               AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
-``hresetn``        in      async    AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
-``ahb_sel``        in      hclk     HSEL
-``ahb_addr[11:0]`` in      hclk     HADDR, byte address
-``ahb_trans[1:0]`` in      hclk     HTRANS; NONSEQ and SEQ start a transfer, IDLE and BUSY do not
-``ahb_write``      in      hclk     HWRITE
-``ahb_size[2:0]``  in      hclk     HSIZE; only 2 (word) is supported
-``ahb_burst[2:0]`` in      hclk     HBURST; each beat is handled as a single transfer
-``ahb_prot[3:0]``  in      hclk     HPROT; not used
-``ahb_wdata[31:0]`` in     hclk     HWDATA
-``ahb_ready``      in      hclk     HREADY, the bus's ready
-``ahb_readyout``   out     hclk     HREADYOUT
-``ahb_resp``       out     hclk     HRESP, 0 OKAY, 1 ERROR
-``ahb_rdata[31:0]`` out    hclk     HRDATA
-``test_mode``      in      static   1 in scan test; bypasses clock gates
-``scan_en``        in      static   scan shift enable
-``scan_in[63:0]``  in      core/hclk chain inputs; chains 0 to 55 are partition ``p`` chains ``7p`` to ``7p+6``, 56 to 63 the top's
-``scan_out[63:0]`` out     core/hclk chain outputs, in the same order
-================== ======= ======== ===================================================================================
+==================== === ========= ==============================================================================================
+port                 dir clock     function
+==================== === ========= ==============================================================================================
+``core_clk``         in  core      clock, 800 MHz
+``core_rst_n``       in  async     core reset, active low, asserted asynchronously, released through a synchronizer
+``sym_data[223:0]``  in  core      lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
+``sym_valid[7:0]``   in  core      symbol of lane ``n`` valid; no backpressure
+``sym_start[7:0]``   in  core      block start of lane ``n``'s symbol, read only with its valid
+``llr_data[479:0]``  out core      lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
+``llr_valid[7:0]``   out core      LLRs of lane ``n`` valid
+``llr_start[7:0]``   out core      block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
+``llr_window[63:0]`` out core      window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
+``hclk``             in            AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
+``hresetn``          in  async     AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
+``ahb_sel``          in  hclk      HSEL
+``ahb_addr[11:0]``   in  hclk      HADDR, byte address
+``ahb_trans[1:0]``   in  hclk      HTRANS; NONSEQ and SEQ start a transfer, IDLE and BUSY do not
+``ahb_write``        in  hclk      HWRITE
+``ahb_size[2:0]``    in  hclk      HSIZE; only 2 (word) is supported
+``ahb_burst[2:0]``   in  hclk      HBURST; each beat is handled as a single transfer
+``ahb_prot[3:0]``    in  hclk      HPROT; not used
+``ahb_wdata[31:0]``  in  hclk      HWDATA
+``ahb_ready``        in  hclk      HREADY, the bus's ready
+``ahb_readyout``     out hclk      HREADYOUT
+``ahb_resp``         out hclk      HRESP, 0 OKAY, 1 ERROR
+``ahb_rdata[31:0]``  out hclk      HRDATA
+``test_mode``        in  static    1 in scan test; bypasses clock gates
+``scan_en``          in  static    scan shift enable
+``scan_in[63:0]``    in  core/hclk chain inputs; chains 0 to 55 are partition ``p`` chains ``7p`` to ``7p+6``, 56 to 63 the top's
+``scan_out[63:0]``   out core/hclk chain outputs, in the same order
+==================== === ========= ==============================================================================================
 
 The symbol ports are timed with an input delay of 560 ps, the LLR ports with an output delay of 625 ps, and the
 AHB-Lite ports with 1,250 ps on ``hclk``, each from the mean clock arrival at the port registers.
@@ -124,15 +124,15 @@ Writing 1 to ``BIST_START`` while ``BIST_BUSY`` is 0 and the core is out of rese
 
 With ``E = 4 + LANES`` memories a partition (5 at ``LANES`` = 1):
 
-========== ================== ================================================================
-m          memory             instance
-========== ================== ================================================================
-E p        bank 0             partition ``p``, bank 0
-E p + 1    bank 1             partition ``p``, bank 1
-E p + 2    bank 2             partition ``p``, bank 2
-E p + 3    bank 3             partition ``p``, bank 3
-E p + 4 + l metrics of lane l partition ``p``, forward metrics of lane ``LANES p + l`` of the subsystem
-========== ================== ================================================================
+=============== ===================== =========================================================================
+m               memory                instance
+=============== ===================== =========================================================================
+``E p``         bank 0                partition ``p``, bank 0
+``E p + 1``     bank 1                partition ``p``, bank 1
+``E p + 2``     bank 2                partition ``p``, bank 2
+``E p + 3``     bank 3                partition ``p``, bank 3
+``E p + 4 + l`` metrics of lane ``l`` partition ``p``, forward metrics of lane ``LANES p + l`` of the subsystem
+=============== ===================== =========================================================================
 
 Where requests meet
 -------------------
@@ -162,10 +162,10 @@ write to a read-only register or an unmapped offset          ignored, OKAY
 ``ahb_size`` other than 2                                    ERROR response (two cycles, ``ahb_readyout`` low in the first),
                                                              no effect
 transfer while ``ahb_sel`` is 0 or ``ahb_ready`` is 0        not taken
-transfer whose address phase was taken before ``hresetn``   completed with its data phase: the register file enters reset
-is sampled low                                               at the second ``hclk`` edge at which ``hresetn`` is low, so the
+transfer whose address phase was taken before                completed with its data phase: the register file enters reset
+``hresetn`` is sampled low                                   at the second ``hclk`` edge at which ``hresetn`` is low, so the
                                                              bus must finish a transfer that it started
-transfer during ``hresetn``, or sampled at the first or     not taken; ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
+transfer during ``hresetn``, or sampled at the first or      not taken; ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
 second ``hclk`` edge at which ``hresetn`` is high            ``ahb_rdata`` 0. The register file leaves reset at the third
                                                              such edge, which is the first that takes a transfer
 symbols while the core is in reset or before edge 64         dropped

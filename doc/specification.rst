@@ -174,14 +174,14 @@ of a position. The windows are counted from the core reset, and ``llr_window`` c
 
 In slot ``s`` each of the four single-port banks does one job.
 
-=============== ================================================================ ===========
-bank            job in slot ``s``                                                order
-=============== ================================================================ ===========
-``s mod 4``     written with window ``s``                                        ascending
+=============== ================================================================= ==========
+bank            job in slot ``s``                                                 order
+=============== ================================================================= ==========
+``s mod 4``     written with window ``s``                                         ascending
 ``s - 1 mod 4`` read by the warm-up recursion over window ``s - 1``               descending
 ``s - 2 mod 4`` read by the forward recursion over window ``s - 2``               ascending
 ``s - 3 mod 4`` read by the backward recursion and combiner over window ``s - 3`` descending
-=============== ================================================================ ===========
+=============== ================================================================= ==========
 
 The warm-up over window ``w + 1`` runs in slot ``w + 2``. Its state is set to all-equal before position ``W - 1`` of
 that window, where ``W`` is the warm-up length of window ``w + 1``'s configuration (16 to 128), and it steps down to
@@ -397,7 +397,8 @@ cells and nets and 10% on the memories, which have only a typical view. In ``mbi
 
 Each lane's datapath (branch metric units, recursions, combiner) is clocked through a clock gate (``sdm_clock_gate``,
 on ``ICGx1_ASAP7_75t_R`` with its test enable on ``test_mode``) that is open while the lane is enabled in any of the
-four live configurations of its partition. A disabled lane's positions are all invalid, so stopping its datapath changes
+live configurations of its partition (including one whose last LLRs are still in the combiner), and while the forward
+state is being set to all-equal, so that a lane disabled across a reset or a BIST run does not keep a stale state. A disabled lane's positions are all invalid, so stopping its datapath changes
 no output.
 
 Scan
@@ -419,9 +420,11 @@ Partition
 
 In the west-column orientation the four banks form a column along the west edge, flush with the core edge, mirrored so
 that their pins face east, with plain channels of at most 10 um. East of them lie the collars and read registers, then
-the two forward-metric memories (lane 0 north, lane 1 south, pins east), then each lane's datapath in its own half, and
+the forward-metric memories (at ``LANES`` = 2 lane 0 north and lane 1 south, at 1 a single one in the middle, pins
+east), then each lane's datapath in its own part, and
 the input and output registers along the east edge. Every pin is on the east (spine-facing) edge, in the order from
-north to south: lane 0 symbols, lane 0 LLRs, clock, reset, configuration, BIST and test, lane 1 LLRs, lane 1 symbols.
+north to south: lane 0 symbols, lane 0 LLRs, clock, reset, configuration, BIST and test, and at ``LANES`` = 2 lane 1
+LLRs and lane 1 symbols.
 
 The partition routes on M1 to M6. One third of the M6 tracks is kept free for chip buses, as horizontal bands that
 the partition's wires, pins and straps avoid. The grid has M1 and M2 rails, vertical M5 straps across the whole partition
@@ -442,5 +445,45 @@ the north band. The static IR-drop limit of 3% is shared as 1.5% in the partitio
 Sizes and margins
 -----------------
 
-The first synthesis sets the partition's cell count, its outline at 52% utilization and 1.3 to 1, and the die. The
-figures and the run that produced them are in the run records and the README.
+Cells
+~~~~~
+
+The first synthesis at ``LANES`` = 2 gave 60,294 cells a partition, which would make the subsystem about 492,000 cells
+against the estimate of about 228,000. At ``LANES`` = 1 the partition has 31,186 cells after synthesis and the top's
+own logic 7,970, 257,458 in all, and 273,312 after placement. Most of a partition is its lane's three branch metric
+units (7,352 cells for the backward one with amplitude LLRs, 3,022 each for the others), its three recursions (about
+2,140 each), the combiner (3,175) and the four configuration copies with their coefficients and thresholds (7,045).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+After the scan flops are swapped in, the cells take 4,396 um2 and the five macros 1,725.5 um2 (four banks of 16.72 x
+21.6 um and one metric memory of 8.36 x 33.6 um). At 52% utilization the core needs 11,772 um2, and at 1.3 to 1 that
+is 123.98 x 95.04 um (a height of 352 rows of 0.27 um, and a width of whole sites). With a 1.08 um margin the die is
+126.144 x 97.2 um, whose width is a multiple of 1.728 um, where the site and the vertical tracks meet again, so that a
+mirrored copy stays on the top's tracks. The four banks take 86.4 um of the 95.04 um column, so the three channels
+between them are at most 2.9 um. The M6 bands are one third of each slice of about 16 um, 32.3 um of the 97.2 um height.
+
+Top outline
+~~~~~~~~~~~
+
+The row pitch is the partition height plus a channel, rounded up to 8.64 um, where the rows and the M4 and M6 tracks
+meet again: 103.68 um, a channel of 6.48 um. Four rows, two 17.28 um bands for the port registers, register file and
+BIST controller, and 2.16 um margins give a height of 447.12 um. Two partitions, the spine of about 40 um and the
+margins give a width of 297.216 um, with a spine of 40.6 um.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition pin faces a row-stage flop of the spine a short wire away. An input leaves that flop about 50 ps after
+the clock, crosses about 20 um of buffered wire (about 80 ps), and allows 30 ps of skew and 25 ps of uncertainty, about
+190 ps in all. The partition therefore takes its inputs as arriving at 30% of the period (375 ps). An output needs
+about 100 ps to the spine's flop, 30 ps of setup and 30 ps of skew, about 160 ps, and the partition delivers it by 60%
+of the period (an output delay of 40%, 500 ps). Both leave room for detours around the macros of the spine side.
+
+Latency and BIST
+~~~~~~~~~~~~~~~~
+
+The latency of 534 cycles is derived in 'Latency' above. A BIST run takes 1,280 cycles of operations, 16 cycles to
+settle, and the two crossings of the start and the status, about 1,307 cycles from the start write to done as seen by
+software, against the limit of 4,000.

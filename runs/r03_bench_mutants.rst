@@ -6,17 +6,17 @@ then ``--only mutants`` on each, with the RTL, bench and vectors of the commit t
 ``-j 6``. The partition is tested where it stands, by the top-level testbench through ``dut.u_part0`` to
 ``dut.u_part7``.
 
-============================ ================ ================
-figure                       ``sdm_partition`` ``frombork_sdm``
-============================ ================ ================
-bench runs passed            8 of 8           8 of 8
-bench_lanes                  8                8
-bench_llrs_per_cycle         96               96
-bench_latency_cycles         534              534
-bench_mbist_cycles           1,307 (1,351)    1,307 (1,351)
-mutants, all                 26 of 30         26 of 30
-mutants, control             15 of 20         15 of 20
-============================ ================ ================
+====================== ================== ==================
+figure                 ``sdm_partition``  ``frombork_sdm``
+====================== ================== ==================
+bench runs passed      8 of 8             8 of 8
+bench_lanes            8                  8
+bench_llrs_per_cycle   96                 96
+bench_latency_cycles   534                534
+bench_mbist_cycles     1,307 (1,351)      1,307 (1,351)
+mutants, all           26 of 30           26 of 30
+mutants, control       15 of 20           15 of 20
+====================== ================== ==================
 
 The 1,351 cycles are those of a BIST run started just after a core reset, which waits for the partitions to leave
 reset. All eight runs take about 1.6 s together. The four-state Icarus simulation (``tests/fourstate/run.sh``) passed
@@ -42,19 +42,18 @@ Faults found on the way, and fixes:
 
 Survivors left, each with the reason no test within the 40 s budget reaches it:
 
-================================== =================================================================================
-survivor                           reason
-================================== =================================================================================
-lane clock gate enable stuck at 1  changes power only; a disabled lane's outputs are invalid either way
-metric memory read always enabled, extra reads that no output uses; a skipped BIST read returns the same background
-read select inverted in BIST
-warm-up valid reset (3)            the warm-up state restarts before every use
-start and clear pipeline resets    the stale values travel only with invalid positions
-BIST start toggle not reset by     both sides realign; no difference was found at the ports
-``hresetn``
-amplitude clamp 16 becomes 20      the LLRs saturate to the same value
-amplitude LLR comparisons (2)      data dependent; 10% more symbols near the origin did not reach them
-gap between BIST status toggles    needs two status transfers closer than the gap
-================================== =================================================================================
+======================================== ================================================================================
+survivor                                 reason
+======================================== ================================================================================
+lane clock gate enable stuck at 1        changes power only; a disabled lane's outputs are invalid either way
+metric memory read always enabled, and   extra reads that no output uses; a skipped BIST read returns the same background
+its read select inverted in BIST
+warm-up valid reset (3)                  the warm-up state restarts before every use
+start and clear pipeline resets (4)      the stale values travel only with invalid positions
+BIST start toggle not reset by hresetn   both sides realign; no difference was found at the ports
+amplitude clamp 16 becomes 20            the LLRs saturate to the same value
+amplitude LLR comparisons (2)            data dependent; 10% more symbols near the origin did not reach them
+gap between BIST status toggles          needs two status transfers closer than the gap
+======================================== ================================================================================
 
 Not run: the bench at ``LANES`` = 2 after the change to 1, coverage, gate-level simulation.
