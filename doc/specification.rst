@@ -280,6 +280,38 @@ p``. The partition samples its ``cfg_`` pins at each slot boundary (the edge tha
 configuration that changes at its pins applies from the next window whose first position is written at least one cycle
 later.
 
+Internal pipeline
+~~~~~~~~~~~~~~~~~
+
+Let ``ES(w) = 128 w + 1`` be the edge that writes position 0 of window ``w``. Position ``p`` enters the input register
+at edge ``128 w + p`` and is written at ``ES(w) + p``. Every bank job of slot ``s`` at position index ``j`` happens at
+edge ``R = ES(s) + j``, and the address and enable flops load one edge before.
+
+================ ==================================================== ==============================================
+edge             warm-up and backward path                            forward path
+================ ==================================================== ==============================================
+R                bank read                                            bank read
+R + 1            read register beside the macro                       read register
+R + 2            unit registers: bank select; valid and start masked  unit registers (branch metric input)
+                 by fill, lane enable and warm-up length
+R + 3, R + 4     two delay registers                                  branch metric
+R + 6            branch metric output                                 branch metric output; step, restart and clear
+                                                                      registers
+R + 7            recursion control registers                          forward step
+R + 8            metric memory read of word p - 1                     normalized metric register (write data)
+R + 9            backward step; metric read register, which takes the metric write (F = 9)
+                 boundary register at p = 0
+R + 9 to R + 13  combiner                                             --
+R + 14           output register; ``llr_`` pins sampled at R + 15     --
+================ ==================================================== ==============================================
+
+Word ``p`` of the metric memory holds ``a(p)`` in even windows and ``a(127 - p)`` in odd ones. The combiner reads word
+``p - 1`` at ``R + 8``, one edge after the forward unit wrote ``a(126)`` when ``p`` is 127, and always two edges before
+the next window overwrites it. The backward unit and the warm-up are two instances of the backward recursion that swap
+roles at each slot. The ``cfg_`` pins load the written copy at ``ES(w)``, and its coefficients and thresholds follow at
+``ES(w) + 1``; each later copy loads at the edge at which its unit first needs it.
+
+
 Memories
 ~~~~~~~~
 
