@@ -56,4 +56,7 @@ amplitude LLR comparisons (2)            data dependent; 10% more symbols near t
 gap between BIST status toggles          needs two status transfers closer than the gap
 ======================================== ================================================================================
 
-Not run: the bench at ``LANES`` = 2 after the change to 1, coverage, gate-level simulation.
+``signoff run signoff/frombork_sdm.toml --only coverage`` then gave 100% of lines (656 of 656) and of branches (306
+of 306) with no exclusion.
+
+Not run: the bench at ``LANES`` = 2 after the change to 1, gate-level simulation.

@@ -27,6 +27,7 @@ whole sign-off run are not done yet, so no `signoff run` without `--only` or `--
 | latency, symbol in to its LLRs out | at most 560 cycles | 534 cycles | bench `workload`, run 3 |
 | memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 cycles (1,351 right after a core reset) | bench `mbist`, run 3 |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 75% | run 3 |
+| RTL lines / branches covered | 90% / 90% | 100% (656 of 656) / 100% (306 of 306) | run 3 |
 | placed setup slack at SS, partition | within 5% of the period (-62 ps) | -3.9 ps (estimate: placement parasitics, ideal clock) | run 2 |
 | placed setup slack at SS, top | within 5% of the period | +193.9 ps (estimate, as above) | run 2 |
 | partition utilization and aspect | 52%, 1.3 to 1 | 51.9% at the floorplan, 1.305 | run 2 |
@@ -56,11 +57,12 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the reference model's self-tests, checks that the committed vectors equal their generators' output, runs
-`signoff run --only lock,design,bench,mutants` on both levels, takes the partition through global placement with
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement with
 `make ci` (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and then holds the design to the floorplan and scan targets with `flow/check_targets.tcl`), runs
 `signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the four-state Icarus
-simulation (`tests/fourstate/run.sh`).
+simulation (`tests/fourstate/run.sh`). From a clean clone it took 25 minutes on this machine, 12 of them in the top's
+mutants.
 
 Other targets: `make partition-place`, `make top-place`, `make check-targets`, and a target for each stage
 (`partition-synth`, `partition-floorplan`, ...). Each stage writes `build/LEVEL/STAGE.odb`, and a stage is redone when
@@ -86,5 +88,4 @@ the content of its sources changes. `build/` is meant to be a link to a cache fo
 * Clock trees, scan stitching, hold repair, routing, GDS, the partition's abstract and timing views from the routed
   database, flat timing, the scan shift and flat BIST simulations, and the full sign-off at both levels.
 * The top's three max-slew misses after placement (run 2).
-* Coverage has not been measured.
 * The partition's abstract LEF blocks all of M1 to M6, so the M6 bands are not yet open to the chip in it.
