@@ -19,6 +19,7 @@ LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/li
 .PHONY: all partition-place top-place ci check-targets test clean libs \
         partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
         partition-global-place partition-report partition-views \
+        partition-stitch partition-cts partition-grt partition-route partition-gds \
         top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report
 
 all: partition-place top-place
@@ -92,6 +93,22 @@ $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/global_place.odb $(call sums,flow/p
 $(PARTITION_DIR)/place_timing.rpt: $(PARTITION_DIR)/place.odb $(call sums,flow/report.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
 	$(call openroad_stage,$(PARTITION),report)
 
+$(PARTITION_DIR)/stitch.odb: $(PARTITION_DIR)/place.odb $(call sums,flow/scan_stitch.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(PARTITION),scan_stitch)
+
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/stitch.odb $(call sums,flow/cts.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),cts)
+
+$(PARTITION_DIR)/grt.odb: $(PARTITION_DIR)/cts.odb $(call sums,flow/global_route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),global_route)
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/grt.odb $(call sums,flow/route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),route)
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb $(call sums,flow/gds.py)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PARTITION_DIR)/final.def -rd gds_file=$@ \
+	  -rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt
+
 partition-synth: $(PARTITION_DIR)/synth.v
 partition-scan: $(PARTITION_DIR)/scan.odb
 partition-floorplan: $(PARTITION_DIR)/floorplan.odb
@@ -101,6 +118,11 @@ partition-pdn: $(PARTITION_DIR)/pdn.odb
 partition-global-place: $(PARTITION_DIR)/global_place.odb
 partition-place: $(PARTITION_DIR)/place_timing.rpt $(PARTITION_DIR)/place.png
 partition-report: $(PARTITION_DIR)/place_timing.rpt
+partition-stitch: $(PARTITION_DIR)/stitch.odb
+partition-cts: $(PARTITION_DIR)/cts.odb
+partition-grt: $(PARTITION_DIR)/grt.odb
+partition-route: $(PARTITION_DIR)/final.odb
+partition-gds: $(PARTITION_DIR)/final.gds
 
 # partition views for the top
 # one session a corner, from the placed partition
@@ -158,6 +180,7 @@ top-report: $(TOP_DIR)/place_timing.rpt
 # layout pictures
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 
 $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place_timing.rpt $(call sums,flow/picture.py)
 	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(PARTITION_DIR)/place.def -rd png_file=$@ -rd lef_files="$(KIT_LEFS)"
@@ -188,8 +211,8 @@ test:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 	python3 tests/gen_scenarios.py --check
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(PARTITION)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(TOP)
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(TOP)
 	$(MAKE) ci
 	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/global_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(PARTITION).early
 	$(MAKE) $(TOP_DIR)/synth.v

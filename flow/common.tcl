@@ -4,7 +4,9 @@ set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set partition_dir [file dirname $out_dir]/sdm_partition
 
-proc read_views {{corner SS}} {
+# with several corners, each library is read for its own corner; the memories' typical view
+# serves every corner
+proc read_views {{corners SS}} {
   global tech_lef cell_lefs macro_lefs place_vts design partition_dir
 
   # the kit's libraries put timing groups on some output pins
@@ -16,17 +18,26 @@ proc read_views {{corner SS}} {
   if {$design ne "sdm_partition"} {
     read_lef $partition_dir/sdm_partition.lef
   }
-  foreach lib [corner_libs $corner $place_vts] {
-    read_liberty $lib
+  set corner_flag {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {$design ne "sdm_partition"} {
-    read_liberty $partition_dir/sdm_partition_$corner.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_flag [list -corner $corner]
+    }
+    foreach lib [corner_libs $corner $place_vts] {
+      read_liberty {*}$corner_flag $lib
+    }
+    if {$design ne "sdm_partition"} {
+      read_liberty {*}$corner_flag $partition_dir/sdm_partition_$corner.lib
+    }
   }
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {corners SS}} {
   global out_dir
-  read_views
+  read_views $corners
   read_db $out_dir/$stage.odb
 }
 
@@ -48,4 +59,47 @@ proc set_parasitics_model {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# slack at each corner, cells by threshold voltage, and clock tree cells
+proc write_summary {path} {
+  global vt_names
+  set summary [open $path w]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    foreach {kind side} {setup max hold min} {
+      set worst [sta::worst_slack_scene $scene $side]
+      puts $summary [format "%s_worst_slack_%s_ps %.1f" $kind $name [expr {$worst * 1e12}]]
+      puts $summary [format "%s_wns_%s_ps %.1f" $kind $name [expr {min(0, $worst * 1e12)}]]
+      puts $summary [format "%s_tns_%s_ps %.1f" $kind $name [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  set counts {L 0 R 0 SL 0}
+  set logic 0
+  set clock_buffers 0
+  set hold_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr logic
+    }
+    if {[string match clkbuf* [$inst getName]]} {
+      incr clock_buffers
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  puts $summary "logic_cells $logic"
+  dict for {vt count} $counts {
+    puts $summary [format "%s_cells %d %.1f%%" [dict get $vt_names $vt] $count [expr {100.0 * $count / $logic}]]
+  }
+  puts $summary "clock_buffers $clock_buffers"
+  puts $summary "hold_buffers $hold_buffers"
+  close $summary
+  puts [exec cat $path]
 }

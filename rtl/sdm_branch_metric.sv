@@ -34,8 +34,8 @@ module sdm_branch_metric
   logic negative_delayed [4];
 
   // label of the best level and its margin over the other label, clamped at 16, [dimension][near, far][bit] (stage 2)
-  logic winner_label [4][2][2];
-  logic [4:0] label_margin [4][2][2];
+  logic winner_label [16];
+  logic [4:0] label_margin [16];
 
   always_ff @(posedge clk) begin
     threshold_registered <= threshold;
@@ -199,8 +199,8 @@ module sdm_branch_metric
           assign margin = 7'(step) * 7'(clamped) + 7'(fraction);
 
           always_ff @(posedge clk) begin
-            winner_label[dim][side][k] <= k == 1 ? pick[0] || pick[1] : pick[1] || pick[2];
-            label_margin[dim][side][k] <= margin > 7'd16 ? 5'd16 : 5'(margin);
+            winner_label[4 * dim + 2 * side + k] <= k == 1 ? pick[0] || pick[1] : pick[1] || pick[2];
+            label_margin[4 * dim + 2 * side + k] <= margin > 7'd16 ? 5'd16 : 5'(margin);
           end
         end
       end
@@ -273,7 +273,7 @@ module sdm_branch_metric
         assign base[3] = paired ? loss[1] : both;
 
         // the best quadrant's own place is near and has no loss, so its label is the sign of the llr
-        assign best_label = paired ? winner_label[2*pol][0][BIT] : winner_label[2*pol+1][0][BIT];
+        assign best_label = paired ? winner_label[8 * pol + BIT] : winner_label[8 * pol + 4 + BIT];
 
         for (genvar place = 0; place < 4; place++) begin : g_place
           localparam int DIM = 2 * pol + place / 2;
@@ -281,8 +281,8 @@ module sdm_branch_metric
 
           logic [5:0] extended;
 
-          assign extended = 6'(base[place]) + 6'(label_margin[DIM][SIDE][BIT]);
-          assign candidate[place] = winner_label[DIM][SIDE][BIT] != best_label ? base[place] : extended > 6'd16 ? 5'd16 : 5'(extended);
+          assign extended = 6'(base[place]) + 6'(label_margin[4 * DIM + 2 * SIDE + BIT]);
+          assign candidate[place] = winner_label[4 * DIM + 2 * SIDE + BIT] != best_label ? base[place] : extended > 6'd16 ? 5'd16 : 5'(extended);
         end
 
         assign first = candidate[0] < candidate[1] ? candidate[0] : candidate[1];

@@ -60,3 +60,9 @@ name = ["ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.250]
 output_ns = [0.0, 1.250]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after synthesis and stitched after placement; scan_en is 0 in functional use"

@@ -43,6 +43,11 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
 input_pct = [0, 30]
 output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after synthesis and stitched after placement; scan_en is 0 in functional use"

@@ -1,0 +1,46 @@
+source flow/common.tcl
+
+read_stage cts {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_parasitics_model
+set_dont_use $dont_use_place
+
+# routing layers
+# signals from m2, since m1 holds the cells' pins and rails; the m6 bands are obstructions in
+# the database, which the router keeps free
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routed estimate
+# moved and new cells are routed again incrementally
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+write_stage grt
+
+# reports
+estimate_parasitics -global_routing
+set report $out_dir/grt_timing.rpt
+report_clock_skew -digits 1 > $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_summary $out_dir/grt_summary.rpt
