@@ -1,18 +1,21 @@
 Runs
 ====
 
-Each run that decided something has a record here, numbered as in this table. Figures at placement are estimates from
-placement parasitics with ideal clocks and the typical-only SRAM views. WNS, TNS and hold are given as partition / top,
-in ps, at SS (hold at the worst corner); run 4's come from the sign-off's own extraction.
+Each run that decided something has a record here: runs 1 to 3 each have their own, and runs 4 and 5 share one.
+Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
+TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
+own extraction. ``signoff.csv`` holds the figures of run 5, written by the sign-off command.
 
-=== ============================ ============= ============= ========= ===== ======== === ==================================
-run what                         stage reached WNS           TNS       hold  overflow DRC area
-=== ============================ ============= ============= ========= ===== ======== === ==================================
-1   first synthesis, LANES = 2   synthesis     not timed     not timed --    --       --  60,294 cells a partition
-2   both levels, LANES = 1       placement     -3.9 / +193.9 -6.8 / 0  --    --       --  partition die 126.1 x 97.2 um, top
-                                                                                          die 297.2 x 447.1 um, 273,312
-                                                                                          placed cells
-3   bench and mutants, LANES = 1 RTL           --            --        --    --       --  --
-4   partition to GDS, sign-off   signed (FAIL) +24.0 / --    0 / --    +1.8  0        0   36,230 placed cells, 126.1 x 97.2
-                                                                                          um
-=== ============================ ============= ============= ========= ===== ======== === ==================================
+=== ============================ ==================== ============= ========= ===== ======== === ==================================
+run what                         stage reached        WNS           TNS       hold  overflow DRC area
+=== ============================ ==================== ============= ========= ===== ======== === ==================================
+1   first synthesis, LANES = 2   synthesis            not timed     not timed --    --       --  60,294 cells a partition
+2   both levels, LANES = 1       placement            -3.9 / +193.9 -6.8 / 0  --    --       --  partition die 126.1 x 97.2 um, top
+                                                                                                 die 297.2 x 447.1 um, 273,312
+                                                                                                 placed cells
+3   bench and mutants, LANES = 1 RTL                  --            --        --    --       --  --
+4   partition to GDS, sign-off   signed (FAIL)        +24.0 / --    0 / --    +1.8  0        0   36,230 placed cells, 126.1 x 97.2
+                                                                                                 um
+5   partition rerun after fixes  signed (clocks open) +21.2 / --    0 / --    +1.4  0        0   36,439 placed cells, 126.1 x 97.2
+                                                                                                 um
+=== ============================ ==================== ============= ========= ===== ======== === ==================================

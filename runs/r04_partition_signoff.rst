@@ -68,3 +68,27 @@ It fails when its parasitics file is missing (``sram slack: missing build/run4/m
 seen to fail on a design that misses the target.
 
 Not run: the top level after placement, flat timing, the scan shift and flat BIST simulations.
+
+Rerun after the fixes (run 5)
+-----------------------------
+
+The partition of commit 43c60ef was rebuilt from synthesis to GDS with ``make partition-gds`` and signed off with
+``signoff run signoff/sdm_partition.toml -j 12 --record``. 26 checks passed, clocks stayed open on its pending row,
+and record failed only because the pending row for the then missing ``runs/signoff.csv`` had nothing left to cover
+(the row is now removed). equiv (6 of 6), rtl (7 of 7) and sdc (29 of 29) passed.
+
+=================== ============================== ==============================
+figure              run 4                          run 5
+=================== ============================== ==============================
+setup slack (SS)    +24.0 ps                       +21.2 ps
+hold slack (FF)     +1.8 ps                        +1.4 ps
+IR drop             1.38%                          1.38%
+clock slew (TT)     70.8 ps on 7 pins              72.2 ps on 6 pins
+cells               31,167 logic, 36,230 placed    31,041 logic, 36,439 placed
+DRC, LVS, routing   0                              0
+verdict             FAIL (equiv, rtl, clocks, sdc, FAIL (record), clocks open
+                    record)
+=================== ============================== ==============================
+
+With the stale pending row removed, the partition's verdict is SIGNOFF OPEN on the clock slew alone. The figures of
+run 5 are in ``runs/signoff.csv``.

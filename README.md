@@ -15,9 +15,9 @@ memory east of them, the datapath filling the rest, pins on the east (spine-faci
 partition and M6 straps between the bands kept free for chip buses. `doc/images/frombork_sdm_place.png` shows the
 placed top. Both pictures are made by `flow/picture.py` (`make partition-place top-place`).
 
-**Status: not signed off.** The partition has been routed to GDS and signed off once (run 4): 23 checks passed, and
-equiv, rtl, clocks, sdc and record failed; the fixes for sdc, equiv and rtl are in and await the next whole run, and
-the clock-slew miss is listed in `signoff/pending`. The top is placed but not yet routed or signed off.
+**Status: not signed off.** The partition is routed to GDS and its whole sign-off (run 5, commit 43c60ef) gives
+SIGNOFF OPEN: every check passes but the clock slew at TT, which stands in `signoff/pending`. The top is placed but
+not yet routed or signed off.
 
 ## Targets and results
 
@@ -30,11 +30,11 @@ the clock-slew miss is listed in `signoff/pending`. The top is placed but not ye
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 75% | run 3 |
 | RTL lines / branches covered | 90% / 90% | 100% (656 of 656) / 100% (306 of 306) | run 3 |
 | placed setup slack at SS, partition | within 5% of the period (-62 ps) | -3.9 ps (estimate: placement parasitics, ideal clock) | run 2 |
-| routed setup and hold, partition, every mode and corner | no negative slack | setup +24.0 ps (SS), hold +1.8 ps (FF) | run 4 |
-| static IR drop, partition | at most 1.5% | 1.38% (VDD), 1.38% (VSS) | run 4 |
-| DRC, LVS, routing, partition | clean | 0 violations | run 4 |
+| routed setup and hold, partition, every mode and corner | no negative slack | setup +21.2 ps (SS), hold +1.4 ps (FF) | run 5 |
+| static IR drop, partition | at most 1.5% | 1.38% (VDD), 1.38% (VSS) | run 5 |
+| DRC, LVS, routing, partition | clean | 0 violations | run 5 |
 | SRAM paths in func, partition | at least 63 ps | 379.0 ps worst (estimate: typical-only SRAM views) | run 4 |
-| clock slew at TT, partition | at most 60 ps | 70.8 ps on 7 of 4,009 pins (open) | run 4 |
+| clock slew at TT, partition | at most 60 ps | 72.2 ps on 6 of 4,009 pins (open) | run 5 |
 | placed setup slack at SS, top | within 5% of the period | +193.9 ps (estimate, as above) | run 2 |
 | partition utilization and aspect | 52%, 1.3 to 1 | 51.9% at the floorplan, 1.305 | run 2 |
 | SLVT share | at most 35% | 0.0% partition, 0% top | run 2 |
@@ -43,7 +43,7 @@ the clock-slew miss is listed in `signoff/pending`. The top is placed but not ye
 | top level routed: timing, IR drop, DRC, LVS | as above | not run | |
 
 Run records are in `runs/`: run 1 is the first synthesis and the choice of `LANES`, run 2 the placement of both
-levels, run 3 the bench and mutants at `LANES` = 1, run 4 the routed partition and its first sign-off. Figures marked as estimates rest on placement parasitics and on the
+levels, run 3 the bench and mutants at `LANES` = 1, runs 4 and 5 the routed partition and its sign-off. Figures marked as estimates rest on placement parasitics and on the
 typical-only SRAM timing views.
 
 `LANES` is 1 because the first synthesis gave 60,294 cells a partition at 2, which puts the subsystem near 492,000
@@ -90,6 +90,6 @@ the content of its sources changes. `build/` is meant to be a link to a cache fo
 
 * The top's clock tree, stitching, routing and GDS; the partition's abstract and timing views from the routed
   database; flat timing; the scan shift and flat BIST simulations; a whole sign-off of the top.
-* The partition's clock slew at TT (run 4), and a passing whole sign-off of the partition with the fixes of run 4.
+* The partition's clock slew at TT (run 5).
 * The top's three max-slew misses after placement (run 2).
 * The partition's abstract LEF blocks all of M1 to M6, so the M6 bands are not yet open to the chip in it.
