@@ -90,5 +90,6 @@ verdict             FAIL (equiv, rtl, clocks, sdc, FAIL (record), clocks open
                     record)
 =================== ============================== ==============================
 
-With the stale pending row removed, the partition's verdict is SIGNOFF OPEN on the clock slew alone. The figures of
-run 5 are in ``runs/signoff.csv``.
+The figures of run 5 are in ``runs/signoff.csv``. No whole run has been made since the stale row was removed, so the
+verdict that it would give (open on the clock slew alone) has not been seen. A run of ``--only clocks,record`` showed
+clocks open on its row, and record cannot run without the other checks' figures.

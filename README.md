@@ -15,9 +15,10 @@ memory east of them, the datapath filling the rest, pins on the east (spine-faci
 partition and M6 straps between the bands kept free for chip buses. `doc/images/frombork_sdm_place.png` shows the
 placed top. Both pictures are made by `flow/picture.py` (`make partition-place top-place`).
 
-**Status: not signed off.** The partition is routed to GDS and its whole sign-off (run 5, commit 43c60ef) gives
-SIGNOFF OPEN: every check passes but the clock slew at TT, which stands in `signoff/pending`. The top is placed but
-not yet routed or signed off.
+**Status: not signed off.** The partition is routed to GDS, and its whole sign-off (run 5, commit 43c60ef) passed
+26 checks. The clock slew at TT is open on its row in `signoff/pending`, and record failed only on a stale pending row,
+which is now removed; no whole run has been made since that removal. The top is placed but not yet routed or signed
+off.
 
 ## Targets and results
 
