@@ -8,12 +8,12 @@ polarization from the branch metrics. It is built in ASAP7 as eight mirrored cop
 file, the configuration transfer, the March C- memory BIST controller and scan access. With `LANES` = 1 (see below)
 the subsystem has 8 lanes, 96 LLRs a cycle and 40 SRAMs.
 
-![placed partition](doc/images/sdm_partition_place.png)
+![routed partition](doc/images/sdm_partition_route.png)
 
-The placed partition (run 2): four sample banks along the west edge with their pins east, the lane's forward-metric
-memory east of them, the datapath filling the rest, pins on the east (spine-facing) edge, M5 straps across the whole
-partition and M6 straps between the bands kept free for chip buses. `doc/images/frombork_sdm_place.png` shows the
-placed top. Both pictures are made by `flow/picture.py` (`make partition-place top-place`).
+The routed partition of run 5 (commit 43c60ef): four sample banks along the west edge with their pins east, the
+lane's forward-metric memory east of them, the datapath filling the rest, and pins on the east (spine-facing) edge.
+`doc/images/sdm_partition_place.png` and `doc/images/frombork_sdm_place.png` show both levels after placement (run 2).
+All three pictures are made by `flow/picture.py` from the level's DEF.
 
 **Status: not signed off.** The partition is routed to GDS, and its whole sign-off (run 5, commit 43c60ef) passed
 26 checks. The clock slew at TT is open on its row in `signoff/pending`, and record failed only on a stale pending row,
@@ -43,7 +43,10 @@ off.
 | cells | about 228,000 | 273,312 placed (257,458 after synthesis) | runs 1 and 2 |
 | top level routed: timing, IR drop, DRC, LVS | as above | not run | |
 
-Run records are in `runs/`: run 1 is the first synthesis and the choice of `LANES`, run 2 the placement of both
+Each figure comes from the run named in its row, and runs came from these commits: run 1 from the RTL before
+commit 6e5a8e8 (the first branch metric, not kept), run 2 from the flow of 23b1b5a with `LANES` = 1 as committed in
+801e816, run 3 from 801e816, run 4 from 163cda6, run 5 from 43c60ef. Closed: every row with a figure within its limit.
+Open: the clock slew row and the rows marked not run. Run records are in `runs/`: run 1 is the first synthesis and the choice of `LANES`, run 2 the placement of both
 levels, run 3 the bench and mutants at `LANES` = 1, runs 4 and 5 the routed partition and its sign-off. Figures marked as estimates rest on placement parasitics and on the
 typical-only SRAM timing views.
 
