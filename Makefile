@@ -16,11 +16,12 @@ TOP_RTL ?= $(PARTITION_RTL)
 LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib.gz))) \
               $(addprefix build/lib/,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[STF][STF]_nldm_220123.lib)))
 
-.PHONY: all partition-place top-place ci check-targets test clean libs \
+.PHONY: all partition-place top-place ci check-targets test signoff clean libs \
         partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
         partition-global-place partition-report partition-views \
         partition-stitch partition-cts partition-grt partition-route partition-gds \
-        top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report
+        partition-eco partition-extract top-eco top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report \
+        top-stitch top-cts top-grt top-route top-extract top-gds
 
 all: partition-place top-place
 
@@ -102,12 +103,20 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/stitch.odb $(call sums,flow/cts.tcl) 
 $(PARTITION_DIR)/grt.odb: $(PARTITION_DIR)/cts.odb $(call sums,flow/global_route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
 	$(call openroad_stage,$(PARTITION),global_route)
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/grt.odb $(call sums,flow/route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+$(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/grt.odb $(call sums,flow/route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
 	$(call openroad_stage,$(PARTITION),route)
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb $(call sums,flow/eco.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+	$(call openroad_stage,$(PARTITION),eco)
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb $(call sums,flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PARTITION_DIR)/final.def -rd gds_file=$@ \
 	  -rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(PARTITION_DIR)/final.spef: $(PARTITION_DIR)/final.odb $(call sums,flow/extract.tcl)
+	$(call openroad_stage,$(PARTITION),extract)
+
+$(PARTITION_DIR)/final.v: $(PARTITION_DIR)/final.spef
 
 partition-synth: $(PARTITION_DIR)/synth.v
 partition-scan: $(PARTITION_DIR)/scan.odb
@@ -121,23 +130,26 @@ partition-report: $(PARTITION_DIR)/place_timing.rpt
 partition-stitch: $(PARTITION_DIR)/stitch.odb
 partition-cts: $(PARTITION_DIR)/cts.odb
 partition-grt: $(PARTITION_DIR)/grt.odb
-partition-route: $(PARTITION_DIR)/final.odb
+partition-route: $(PARTITION_DIR)/route.odb
+partition-eco: $(PARTITION_DIR)/final.odb
 partition-gds: $(PARTITION_DIR)/final.gds
+partition-extract: $(PARTITION_DIR)/final.spef
 
 # partition views for the top
-# one session a corner, from the placed partition
-$(PARTITION_DIR)/sdm_partition_%.lib: $(PARTITION_DIR)/place.odb flow/views.tcl $(FLOW_COMMON) $(PARTITION_SDC)
+# one session a corner, from the routed partition and its parasitics
+$(PARTITION_DIR)/sdm_partition_%.lib: $(PARTITION_DIR)/final.spef $(call sums,flow/views.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
 	CORNER=$* $(call openroad_stage_command,$(PARTITION),views,views_$*)
 
 $(PARTITION_DIR)/sdm_partition.lef: $(PARTITION_DIR)/sdm_partition_SS.lib
 
-partition-views: $(PARTITION_DIR)/sdm_partition_SS.lib $(PARTITION_DIR)/sdm_partition_FF.lib $(PARTITION_DIR)/sdm_partition_TT.lib
+PARTITION_VIEWS := $(PARTITION_DIR)/sdm_partition.lef $(PARTITION_DIR)/sdm_partition_SS.lib \
+                   $(PARTITION_DIR)/sdm_partition_FF.lib $(PARTITION_DIR)/sdm_partition_TT.lib
+
+partition-views: $(PARTITION_VIEWS)
 
 # top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_SDC := constraints/$(TOP).sdc constraints/$(TOP)_scan.sdc
-PARTITION_VIEWS := $(PARTITION_DIR)/sdm_partition.lef $(PARTITION_DIR)/sdm_partition_SS.lib
-
 $(TOP_DIR)/synth.v: $(call sums,$(TOP_RTL)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
 	@mkdir -p $(@D)
 	DESIGN=$(TOP) OUT_DIR=$(@D) YOSYS_THREADS=$(YOSYS_THREADS) BLACK_BOXES=$(PARTITION) RTL_FILES="$(TOP_RTL)" \
@@ -167,6 +179,31 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call sums,flow/place.tcl) $(
 $(TOP_DIR)/place_timing.rpt: $(TOP_DIR)/place.odb $(call sums,flow/report.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
 	$(call openroad_stage,$(TOP),report)
 
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/place.odb $(call sums,flow/scan_stitch.tcl) $(call sums,$(FLOW_COMMON))
+	$(call openroad_stage,$(TOP),scan_stitch)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stitch.odb $(call sums,flow/top_cts.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),top_cts)
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call sums,flow/global_route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),global_route)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call sums,flow/route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),route)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(call sums,flow/eco.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),eco)
+
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(call sums,flow/extract.tcl)
+	$(call openroad_stage,$(TOP),extract)
+
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.spef
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds $(call sums,flow/gds.py)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ \
+	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/sdm_partition.lef)" \
+	  -rd cell_gds="$(KIT_GDS) $(PARTITION_DIR)/final.gds" -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt
+
 top-synth: $(TOP_DIR)/synth.v
 top-scan: $(TOP_DIR)/scan.odb
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -176,6 +213,13 @@ top-pins: $(TOP_DIR)/pins.odb
 top-global-place: $(TOP_DIR)/global_place.odb
 top-place: $(TOP_DIR)/place_timing.rpt $(TOP_DIR)/place.png
 top-report: $(TOP_DIR)/place_timing.rpt
+top-stitch: $(TOP_DIR)/stitch.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/final.odb
+top-extract: $(TOP_DIR)/final.spef
+top-gds: $(TOP_DIR)/final.gds
 
 # layout pictures
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
@@ -218,6 +262,12 @@ test:
 	$(MAKE) $(TOP_DIR)/synth.v
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(TOP).early
 	tests/fourstate/run.sh
+
+# every level from its sources to gds, the sign-off command at each level and the project's own
+# checks; it takes hours and runs outside ci
+signoff: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_VIEWS) \
+         $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) flow/signoff.sh
 
 clean:
 	rm -rf $(PARTITION_DIR) $(BUILD)/$(TOP)

@@ -64,8 +64,8 @@ S3   serious   A core reset during a BIST run leaves busy set for ever.       Th
 S4   serious   Two commits within three slots overwrite a setting that the    Each partition keeps one configuration copy for each   bench config (commits in
                backward unit still needs.                                     live window, and a commit is acknowledged only after   consecutive slots)
                                                                               every backward unit has switched to it.
-S5   serious   The M6 bands kept for chip buses are open to top-level wiring  The bands continue across the spine and channels at    top floorplan (blockages); a check
-               over the partitions and across the spine.                      the same heights and are blocked to top-level signals  after top routing and a partition
-                                                                              and straps.                                            abstract with the bands open are
-                                                                                                                                     not built yet
+S5   serious   The M6 bands kept for chip buses are open to top-level wiring  The bands continue across the spine and channels at    top floorplan (blockages); the
+               over the partitions and across the spine.                      the same heights and are blocked to top-level signals  partition abstract leaves them open;
+                                                                              and straps.                                            flow/check_bands.py on each level's
+                                                                                                                                     final stream
 ==== ========= ============================================================== ====================================================== ==================================

@@ -439,6 +439,9 @@ Scan
 Flops are swapped to ``SDFH`` scan flops before placement and stitched by location. Each partition has 7 chains and
 the top 8, the ``hclk`` flops on chains of their own, 64 in all, none over 1,200 flops. A chain never mixes clock
 domains or ends on a synchronizer's first stage. The scan ports stand in the RTL, with outputs tied low until stitched.
+Chains 0 to 55 run through the partitions (partition ``k`` holds chains ``7k`` to ``7k + 6``), chains 56 to 62 through
+the top's ``core_clk`` flops and chain 63 through its ``hclk`` flops. A clock domain gets chains in proportion to its
+flops, at least one. Every scan flop outputs QN, so a chain of odd length inverts.
 
 Floorplan
 ---------
@@ -473,6 +476,22 @@ M8 and M9 mesh above. The M6 bands reserved over the partitions continue across 
 heights, from the west die edge to the east, and are kept free of top-level signals and straps. The core clock enters
 at the north edge above the spine and runs down a trunk in the spine with a tap at each row. The ``hclk`` tree stays in
 the north band. The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5% at the top.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition's register tree is built from its clock pin with M5 clock wires. The memories' clock pins (25 fF each)
+are taken off the tree while it is built, because the builder would put them on a macro tree of their own, clocked
+well ahead of the registers. Each memory then gets a buffer of its own beside its clock pins, fed two levels above the
+nearest leaf of the ungated tree, so that it is clocked a few ps ahead of its registers, where the memories' 50 ps of
+hold binds, and loads no leaf that also clocks registers.
+
+At the top the register trees of ``core_clk`` and ``hclk`` are built with the partitions' clock pins taken off. The
+partitions hang on a trunk of three equal levels: a root in the middle of the spine, a branch for the two north rows
+and one for the two south rows, and a leaf buffer beside each partition's clock pin. A partition's registers see the
+arrival at its clock pin plus its own insertion delay, which the partition's views give for each corner (231 ps at
+SS). The earlier of the two trees then gets buffers at its root until the partitions' registers and the spine's
+registers see the clock within half a buffer's delay of each other.
 
 Sizes and margins
 -----------------

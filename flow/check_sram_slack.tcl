@@ -36,6 +36,7 @@ foreach inst [get_cells -hierarchical *] {
     }
     if {[llength $paths] == 0} {
       puts "sram slack: $name $direction: no path found"
+      incr checked
       incr failures
       continue
     }
@@ -56,6 +57,6 @@ if {$checked == 0} {
   error "sram slack: no sram found"
 }
 if {$failures > 0} {
-  error "sram slack: $failures of [expr {$checked + $failures}] path groups miss $required_ps ps or have no path"
+  error "sram slack: $failures of $checked path groups miss $required_ps ps or have no path"
 }
 puts "sram slack: all $checked path groups meet $required_ps ps"

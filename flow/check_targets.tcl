@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]

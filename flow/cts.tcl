@@ -65,8 +65,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# each memory gets a buffer of its own, fed two levels above the nearest leaf, so that the
+# memories' clock pins (25 fF each) load no leaf that also clocks registers; the slower buffer
+# then clocks a memory a few ps ahead of its registers, where the memories' 50 ps of hold binds
+set db [ord::get_db]
+set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set memories {}
 foreach iterm $memory_pins {
-  lassign [lrange [$iterm getAvgXY] end-1 end] x y
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $memories {
+  lassign [lrange [[lindex $iterms 0] getAvgXY] end-1 end] x y
   set nearest ""
   set distance 1e12
   foreach leaf $leaves {
@@ -74,12 +83,29 @@ foreach iterm $memory_pins {
     set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$d < $distance} {
       set distance $d
-      set nearest [lindex $leaf 1]
+      set nearest [lindex $leaf 0]
     }
   }
-  $iterm connect $nearest
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$nearest getName] [ord::dbu_to_microns $distance]]
+  set parent [[$nearest findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$suffix]
+  set net [odb::dbNet_create $block clknet_memory_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  # beside the macro's clock pins, legalised below
+  $buffer setLocation [expr {int($x) - 2000}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s from %s, %.1f um from the nearest leaf" $name [$buffer getName] \
+    [$parent getName] [ord::dbu_to_microns $distance]]
 }
 detailed_placement
 

@@ -7,10 +7,12 @@ set_parasitics_model
 set_dont_use $dont_use_place
 
 # routing layers
-# signals from m2, since m1 holds the cells' pins and rails; the m6 bands are obstructions in
-# the database, which the router keeps free
-set_routing_layers -signal M2-M6 -clock M2-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# signals from m2, since m1 holds the cells' pins and rails, up to m6 in the partition and m7 at
+# the top, where m8 and m9 carry the mesh; the m6 bands are obstructions in the database, which
+# the router keeps free
+set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/grt_congestion.rpt -verbose

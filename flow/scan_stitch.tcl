@@ -5,19 +5,96 @@ set_dont_use $dont_use_place
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chain_count [llength [get_ports scan_in*]]
 
-# scan flops by location
-set flops {}
+# free chains
+# a chain is stitched here when its scan_out port is still tied low by the rtl; at the top,
+# the chains through the partitions are already joined port to port
+proc port_buffer {chain} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "scan: scan_out\[$chain\] has no port buffer"
+}
+proc tied {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+set free_chains {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {[tied [port_buffer $chain]]} {
+    lappend free_chains $chain
+  }
+}
+
+# clock domain of a flop, traced back through buffers and clock gates to a port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  error "scan: no clock port found behind [[$iterm getInst] getName]"
+}
+
+# scan flops by domain and location
+set domains {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    dict lappend domains [clock_port [$inst findITerm CLK]] [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
-set flops [lsort -real -decreasing -index 2 $flops]
-set flop_count [llength $flops]
+set flop_count 0
+dict for {domain members} $domains {
+  incr flop_count [llength $members]
+}
 
+# chains by domain
+# a domain gets chains in proportion to its flops, at least one, and no chain mixes domains;
+# the domain with most flops takes the lowest chains
+set chain_count [llength $free_chains]
+set order [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} \
+  [lmap {domain members} $domains {list $domain $members}]]
+set remaining_chains $chain_count
+set remaining_flops $flop_count
+set groups {}
+foreach entry $order {
+  lassign $entry domain members
+  set count [llength $members]
+  if {$entry eq [lindex $order end]} {
+    set share $remaining_chains
+  } else {
+    set share [expr {max(1, min($remaining_chains - 1, round(double($count) * $remaining_chains / $remaining_flops)))}]
+  }
+  lappend groups [list $domain $share [lsort -real -decreasing -index 2 $members]]
+  incr remaining_chains -$share
+  incr remaining_flops -$count
+  puts "scan: $domain has $count flops on $share chains"
+}
 # no chain ends on the first stage of a synchronizer, where the crossing check would see
 # scan data; such a flop changes places with the one before it
 proc synchronizer_first_stage {inst} {
@@ -29,36 +106,42 @@ proc synchronizer_first_stage {inst} {
 # that a chain starts and ends near the scan ports on the east edge
 set strip_height 3.0
 set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set band [lrange $flops $first $last]
-  set top [lindex $band 0 2]
-  set bottom [lindex $band end 2]
-  set strips [expr {2 * max(1, round(($top - $bottom) / (2 * $strip_height)))}]
-  set height [expr {($top - $bottom) / $strips + 1e-6}]
-  set ordered {}
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set members {}
-    foreach flop $band {
-      if {min($strips - 1, int(([lindex $flop 2] - $bottom) / $height)) == $strip} {
-        lappend members $flop
+set chain_index 0
+foreach group $groups {
+  lassign $group domain share flops
+  set domain_flops [llength $flops]
+  for {set chain 0} {$chain < $share} {incr chain} {
+    set first [expr {$chain * $domain_flops / $share}]
+    set last [expr {($chain + 1) * $domain_flops / $share - 1}]
+    set band [lrange $flops $first $last]
+    set top [lindex $band 0 2]
+    set bottom [lindex $band end 2]
+    set strips [expr {2 * max(1, round(($top - $bottom) / (2 * $strip_height)))}]
+    set height [expr {($top - $bottom) / $strips + 1e-6}]
+    set ordered {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set members {}
+      foreach flop $band {
+        if {min($strips - 1, int(([lindex $flop 2] - $bottom) / $height)) == $strip} {
+          lappend members $flop
+        }
       }
+      set members [lsort -real -index 1 $members]
+      if {$strip % 2 == 0} {
+        set members [lreverse $members]
+      }
+      lappend ordered {*}$members
     }
-    set members [lsort -real -index 1 $members]
-    if {$strip % 2 == 0} {
-      set members [lreverse $members]
+    set ordered [lreverse $ordered]
+    if {[synchronizer_first_stage [lindex $ordered end 0]]} {
+      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
     }
-    lappend ordered {*}$members
+    if {[synchronizer_first_stage [lindex $ordered end 0]]} {
+      error "scan: chain [lindex $free_chains $chain_index] ends on a synchronizer's first stage"
+    }
+    lappend chains [list [lindex $free_chains $chain_index] $domain $ordered]
+    incr chain_index
   }
-  set ordered [lreverse $ordered]
-  if {[synchronizer_first_stage [lindex $ordered end 0]]} {
-    set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
-  }
-  if {[synchronizer_first_stage [lindex $ordered end 0]]} {
-    error "scan: chain $chain ends on a synchronizer's first stage"
-  }
-  lappend chains $ordered
 }
 
 # chain connections
@@ -66,10 +149,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # scan_out from the QN of the last flop through its port buffer
 set tie_nets {}
 set report [open $out_dir/scan_chains.rpt w]
-puts $report "chain flops first last polarity"
+puts $report "chain flops first last polarity clock"
 set longest 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set ordered [lindex $chains $chain]
+foreach entry $chains {
+  lassign $entry chain domain ordered
   set previous_net ""
   foreach flop $ordered {
     set inst [lindex $flop 0]
@@ -97,17 +180,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $qn connect $previous_net
     }
   }
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set out_buffer ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set out_buffer [$iterm getInst]
-    }
-  }
-  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
-    error "scan: scan_out\[$chain\] has no port buffer"
-  }
-  set buffer_input [$out_buffer findITerm A]
+  set buffer_input [[port_buffer $chain] findITerm A]
   dict set tie_nets [[$buffer_input getNet] getName] [$buffer_input getNet]
   $buffer_input disconnect
   $buffer_input connect $previous_net
@@ -115,8 +188,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # each flop outputs QN, so a chain of odd length inverts
   set length [llength $ordered]
   set longest [expr {max($longest, $length)}]
-  puts $report [format "%d %d %s %s %s" $chain $length [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName] \
-    [expr {$length % 2 ? "inverting" : "non-inverting"}]]
+  puts $report [format "%d %d %s %s %s %s" $chain $length [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName] \
+    [expr {$length % 2 ? "inverting" : "non-inverting"}] $domain]
 }
 close $report
 puts "scan: $flop_count flops in $chain_count chains, the longest $longest"
@@ -144,7 +217,7 @@ dict for {name net} $tie_nets {
 }
 puts "scan: $removed tie cells removed"
 
-foreach flop $flops {
+foreach flop [concat {*}[dict values $domains]] {
   set driver [[[lindex $flop 0] findITerm SI] getNet]
   foreach iterm [$driver getITerms] {
     if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {

@@ -66,3 +66,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after synthesis and stitched after placement; scan_en is 0 in functional use"
+
+# clock-domain crossings, as the specification's section 'Clock domains and resets' describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_status.start_toggle", "u_config_sync.ack_toggle", "u_config_sync.commit_toggle", "u_mbist_ctrl.status_toggle"]
+reason = "each handshake between hclk and core_clk is one toggle bit into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hreset_sync.u_sync.first_stage"]
+reason = "hresetn is asserted asynchronously and enters the hclk domain through its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.first_stage"]
+reason = "core_rst_n is asserted asynchronously and enters the core_clk domain through its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_sync.second_stage", "u_hreset_sync.u_sync.second_stage"]
+reason = "each domain's synchronised reset tells the other domain that it is ready, through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.shadow_noise_scale", "u_config_sync.shadow_amp_prior", "u_config_sync.shadow_trans_prior", "u_config_sync.shadow_warmup", "u_config_sync.shadow_lane_enable"]
+reason = "the shadow configuration is held from the commit toggle until its acknowledge returns, and the core loads it on the synchronised commit toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.status_fail", "u_mbist_ctrl.status_start"]
+reason = "the bist result is held from the status toggle until the next run, and the hclk side loads it on the synchronised status toggle"

@@ -1,0 +1,115 @@
+source flow/common.tcl
+
+read_stage route {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_parasitics_model
+set_dont_use $dont_use_place
+
+set block [ord::get_db_block]
+set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# parasitics of the routed wires at both corners
+# they go through a spef, which annotates every corner; extraction alone fills one
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/route.spef
+read_spef $out_dir/route.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# cells and nets as routed
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $terms]
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+
+# repair on the extracted parasitics
+# routed wires can come out longer than their global route, which leaves misses that only a
+# repair after routing sees
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -max_buffer_percent 10
+
+# only new and resized cells move, so that the other nets keep their wires and guides
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# nets whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    incr changed
+  }
+}
+global_route -end_incremental
+puts "eco: $changed nets changed"
+
+# detailed routing again after any change
+# the router stops on a net that still has wires when its guides change, so every signal wire
+# goes and the router works from the guides, the unchanged nets' as before
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+
+# fill after routing
+# plain fill only, since decap cells placed after routing can break spacing to the wires;
+# each gap takes fill of its neighbours' threshold voltage, so every flavour is offered
+filler_placement {FILLER*_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# the database and the def before extraction, which drops the router's patches
+write_stage final
+write_def $out_dir/final.def
+
+# timing on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+read_spef $out_dir/eco.spef
+set report $out_dir/final_timing.rpt
+report_clock_skew -digits 1 > $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_summary $out_dir/final_summary.rpt
