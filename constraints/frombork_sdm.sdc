@@ -79,6 +79,14 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
+# scan enable into the hclk flops, in the implementation mode only
+# scan_en is timed against core_clk, but into hclk flops it is no crossing: it changes only with
+# both clocks at the 10 ns shift period, which bounds its paths there, and the bound against
+# core_clk above would count the core tree's latency at its reference register without the hclk tree's
+if {$sdc_mode eq "implementation"} {
+  set_max_delay [expr {8 * $core_period}] -from [get_ports scan_en] -to [get_clocks hclk]
+}
+
 # asynchronous resets
 # both are sampled by two-stage synchronizers in each domain, so the assertion needs only a
 # bound of one core_clk period and no hold check

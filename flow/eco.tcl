@@ -10,11 +10,9 @@ set block [ord::get_db_block]
 set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
-# parasitics of the routed wires at both corners
-# they go through a spef, which annotates every corner; extraction alone fills one
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/route.spef
+# parasitics of the routed wires at both corners, from the routing stage's spef
+# extraction here would drop the router's patches from the database written below, and a spef
+# annotates every corner where extraction fills one
 read_spef $out_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -101,6 +99,7 @@ write_stage final
 write_def $out_dir/final.def
 
 # timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef

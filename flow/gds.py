@@ -11,6 +11,8 @@ technology.load(layer_map)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.macro_resolution_mode = 1
+# the reader would also take every lef beside the def, the partition's own abstract among them
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
