@@ -16,7 +16,7 @@ TOP_RTL ?= $(PARTITION_RTL)
 LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib.gz))) \
               $(addprefix build/lib/,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[STF][STF]_nldm_220123.lib)))
 
-.PHONY: all partition-place top-place ci check-targets test signoff clean libs \
+.PHONY: all partition-place top-place ci check-targets test signoff pin-order clean libs \
         partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
         partition-global-place partition-report partition-views \
         partition-stitch partition-cts partition-grt partition-route partition-gds \
@@ -146,6 +146,11 @@ PARTITION_VIEWS := $(PARTITION_DIR)/sdm_partition.lef $(PARTITION_DIR)/sdm_parti
                    $(PARTITION_DIR)/sdm_partition_FF.lib $(PARTITION_DIR)/sdm_partition_TT.lib
 
 partition-views: $(PARTITION_VIEWS)
+
+# pin order of the routed partition, a hand-off file kept in doc/handoff
+pin-order: $(PARTITION_DIR)/final.odb
+	DESIGN=$(PARTITION) OUT_DIR=$(PARTITION_DIR) PIN_ORDER=doc/handoff/sdm_partition_pin_order.txt \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(PARTITION_DIR)/pin_order.log flow/pin_order.tcl
 
 # top
 TOP_DIR := $(BUILD)/$(TOP)
