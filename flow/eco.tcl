@@ -8,7 +8,8 @@ set_dont_use $dont_use_place
 
 set block [ord::get_db_block]
 set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set clock_layers [expr {$design eq "sdm_partition" ? "M2-M6" : "M5-M7"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 # parasitics of the routed wires at both corners, from the routing stage's spef
 # extraction here would drop the router's patches from the database written below, and a spef

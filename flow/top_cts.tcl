@@ -87,7 +87,7 @@ global_connect
 # balance
 # a partition's registers see its clock pin's arrival plus its own insertion delay, from its view;
 # the earlier of the two trees gets buffers at its root until the partitions' registers and the
-# spine's registers see the clock together within a few picoseconds
+# spine's registers see the clock within half a buffer's delay (13 ps at ss) or the order turns
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -127,8 +127,7 @@ proc clock_skew {} {
 
 set skew [clock_skew]
 set delay_count 0
-set step 12.0
-while {abs($skew) > $step / 2 && $delay_count < 24} {
+while {abs($skew) > 13.0 && $delay_count < 24} {
   if {$skew > 0} {
     set sink $register_tree_input
   } else {
@@ -146,7 +145,9 @@ while {abs($skew) > $step / 2 && $delay_count < 24} {
   estimate_parasitics -placement
   set previous $skew
   set skew [clock_skew]
-  set step [expr {abs($previous - $skew)}]
+  if {$skew * $previous < 0} {
+    break
+  }
 }
 puts [format "cts: %d delay buffers, partitions %.1f ps after the spine" $delay_count $skew]
 global_connect
