@@ -16,7 +16,7 @@ TOP_RTL ?= $(PARTITION_RTL)
 LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib.gz))) \
               $(addprefix build/lib/,$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[STF][STF]_nldm_220123.lib)))
 
-.PHONY: all partition-place top-place ci check-targets test signoff pin-order flat-sim clean libs \
+.PHONY: all partition-place top-place ci check-targets test signoff pin-order flat-sim flat-timing clean libs \
         partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
         partition-global-place partition-report partition-views \
         partition-stitch partition-cts partition-grt partition-route partition-gds \
@@ -271,6 +271,10 @@ test:
 # flat scan shift and memory bist simulations of the assembled netlists
 flat-sim: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
 	tests/flat/run.sh
+
+# flat timing across both levels, every mode, one corner a session
+flat-timing: $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef | $(LIB_COPIES)
+	flow/flat_timing.sh
 
 # every level from its sources to gds, the sign-off command at each level and the project's own
 # checks; it takes hours and runs outside ci
