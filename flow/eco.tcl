@@ -42,6 +42,13 @@ foreach net [$block getNets] {
 # routed wires can come out longer than their global route, which leaves misses that only a
 # repair after routing sees
 global_route -start_incremental
+
+# slew, load and fanout on every net
+# test_mode is held by case analysis in every mode, which hides its net from repair; its one
+# port feeds clock gates across the whole die
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -max_buffer_percent 10
 

@@ -10,6 +10,7 @@ technology.load(os.path.join(platform, "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, "", True)

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record here: runs 1 to 3 each have their own, and runs 4 and 5 share one.
+Each run that decided something has a record here: runs 1 to 3 each have their own, runs 4 and 5 share one, runs 6
+to 8 share one, and runs 9 and 10 share the record of the first ``make signoff``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures of run 5, written by the sign-off command.
@@ -18,4 +19,14 @@ run what                         stage reached        WNS           TNS       ho
                                                                                                  um
 5   partition rerun after fixes  signed (clocks open) +21.2 / --    0 / --    +1.4  0        0   36,439 placed cells, 126.1 x 97.2
                                                                                                  um
+6   memory clock buffers         routed (flow's own   -- / --       -- / --   --    0        0   the ECO's detailed route crashed
+                                 figures)
+7   partition rebuilt            signed (27 passed,   +24.6 / --    0 / --    +4.8  0        0   36,127 logic cells
+                                 stale pending row)
+8   top clock trunk, first       global route         -- / +102.1   -- / 0    +4.2  0        --  2,462 hold and 522 clock buffers
+    global routes                                                                                at the top
+9   make signoff, clean checkout both signed:         +24.6 / +2.7  0 / 0     +4.8  0        0   top die 297.2 x 447.1 um, 13,963
+                                 partition PASS, top                            /                logic cells at the top
+                                 FAIL                                           +1.4
+10  top ECO for slew             see the record       see the record
 === ============================ ==================== ============= ========= ===== ======== === ==================================

@@ -99,3 +99,9 @@ reason = "the shadow configuration is held from the commit toggle until its ackn
 scheme = "qualified"
 from = ["u_mbist_ctrl.status_fail", "u_mbist_ctrl.status_start"]
 reason = "the bist result is held from the status toggle until the next run, and the hclk side loads it on the synchronised status toggle"
+
+# ahb-lite inputs that the register file reads nowhere, as the interface description says
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_burst", "ahb_prot", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "registers are word-aligned words, HTRANS needs only its high bit to tell a transfer, every beat is a single transfer, HPROT is not used, and no register holds data bits 23, 22, 31 or 30"
