@@ -28,5 +28,6 @@ run what                         stage reached        WNS           TNS       ho
 9   make signoff, clean checkout both signed:         +24.6 / +2.7  0 / 0     +4.8  0        0   top die 297.2 x 447.1 um, 13,963
                                  partition PASS, top                            /                logic cells at the top
                                  FAIL                                           +1.4
-10  top ECO for slew             see the record       see the record
+10  top ECO for slew             signed (FAIL: IR,    -- / +15.7    -- / 0    +1.6  0        0   slew misses 20 to 6 pins at SS
+                                 slew, levels)
 === ============================ ==================== ============= ========= ===== ======== === ==================================

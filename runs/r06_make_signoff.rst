@@ -51,6 +51,23 @@ clock slew, TT     16.6 ps                            within the limit
 power              42.4 mW                            349.5 mW
 ================== ================================== ===================================================
 
+Worst slack of every mode and corner at sign-off, in ps (setup includes paths to output ports, hold likewise). No
+endpoint failed, so the TNS is 0 throughout. Antenna rules: not applicable (the kit has none).
+
+====== ====== ================= ================ ================= ================
+mode   corner partition setup   partition hold   top setup         top hold
+====== ====== ================= ================ ================= ================
+func   SS     +24.6             +17.9            +2.7              +22.8
+func   TT     +375.9            +11.8            +130.1            +10.4
+func   FF     +550.3            +4.8             +216.8            +1.4
+mbist  SS     +24.6             +17.9            +2.7              +22.8
+mbist  TT     +375.9            +11.8            +130.1            +10.4
+mbist  FF     +550.3            +4.8             +216.8            +1.4
+shift  SS     +5,787.2          +17.9            +5,252.7          +22.8
+shift  TT     +5,846.9          +11.8            +5,380.1          +10.4
+shift  FF     +5,878.3          +4.8             +5,466.8          +1.4
+====== ====== ================= ================ ================= ================
+
 Flat timing across both levels (``flow/flat_timing.sh``, every copy's parasitics, 5% OCV):
 
 ====== ====== =========== ========== ====================
@@ -90,3 +107,11 @@ buffers and resized one cell (32 nets changed), and routed the whole top again f
 the router's last pass. The partition's ECO on its own routed database changes nothing (``eco: 0 nets changed``), so
 the partition of run 9 stands. GDS and parasitics were written by the stage commands, and the top signed off with
 ``signoff run signoff/frombork_sdm.toml -j 6 --record``.
+
+The verdict was SIGNOFF FAIL with 26 checks passed. structure now passes with the listed inputs, and the record row
+was written (``runs/signoff.csv``, 18 figures). Slew at SS fell from 20 pins to 6, the worst now the D pin of
+``llr_data[111]`` at 379.9 ps (limit 320), and slew at TT passes. IR drop is unchanged and still fails. levels failed
+only because this run read the partition's report of run 7 in the working build, whose verdict was FAIL on its stale
+pending row; in run 9 the partition's report was SIGNOFF PASS and levels passed. Setup (+15.7 ps at SS) and hold
+(+1.6 ps at FF), DRC, LVS and routing passed. The ECO was not repeated for the last 6 pins, which stay in ``signoff/pending``.
+
