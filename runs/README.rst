@@ -26,8 +26,8 @@ run what                         stage reached        WNS           TNS       ho
 8   top clock trunk, first       global route         -- / +102.1   -- / 0    +4.2  0        --  2,462 hold and 522 clock buffers
     global routes                                                                                at the top
 9   make signoff, clean clone    both signed:         +24.6 / +2.7  0 / 0     +4.8  0        0   top die 297.2 x 447.1 um, 13,963
-                                 partition PASS, top                            /                logic cells at the top
-                                 FAIL                                           +1.4
+                                 partition PASS, top                          /                  logic cells at the top
+                                 FAIL                                         +1.4
 10  top ECO for slew             signed (FAIL: IR,    -- / +15.7    -- / 0    +1.6  0        0   slew misses 20 to 6 pins at SS
                                  slew, levels)
 === ============================ ==================== ============= ========= ===== ======== === ==================================
