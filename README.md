@@ -17,8 +17,8 @@ with the top's M7 to M9 mesh over them; the spine and the north and south bands 
 
 **Status: not signed off.** One `make signoff` from a clean checkout (run 9) built both levels to GDS and ran the
 sign-off command at each. The partition is SIGNOFF PASS. The top is SIGNOFF FAIL on IR drop (5.63% against 1.5%),
-slew (20 pins at SS), an unlisted set of unread AHB-Lite inputs and the missing record row. The slew ECO and the
-listed inputs are run 10. The IR drop at the top, the IR split and one flat-timing endpoint (-3.7 ps) are open in
+slew (20 pins at SS), an unlisted set of unread AHB-Lite inputs and the missing record row. Run 10 took the slew misses
+from 20 pins to 6, listed the inputs and wrote the record row. The IR drop at the top, the IR split and one flat-timing endpoint (-3.7 ps) are open in
 `signoff/pending`. RTL is frozen at commit 43c60ef (see below).
 
 ## Targets and results
@@ -117,7 +117,7 @@ scan shift and memory BIST simulations (`make flat-sim`). It prints every verdic
 * IR drop at the top: 5.63% on VDD and 5.20% on VSS against 1.5%, so the two levels together exceed 3% (run 9). The
   top's grid has not been changed yet.
 * Flat timing: one setup miss of -3.7 ps at SS on `u_part7`'s scan chain 2 out to `scan_out[51]` (run 9).
-* The top's slew misses (20 pins at SS in run 9) and the unread AHB-Lite inputs: run 10.
+* The top's slew at SS: 6 pins over after run 10's ECO, the worst 379.9 ps against 320 ps.
 * The top's clock latency is about 600 ps at SS, which costs about 2,500 hold buffers under 5% OCV.
 * Verilator is two-state, so the flat simulations cannot see an unknown value at `scan_out` itself; the four-state
   Icarus run covers reset on RTL only.
