@@ -32,12 +32,14 @@ from 20 pins to 6, listed the inputs and wrote the record row. The IR drop at th
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 75%, top 86.7% / 75% | run 3 |
 | RTL lines / branches covered | 90% / 90% | 100% (656 of 656) / 100% (306 of 306) | run 3 |
 | setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | run 9 |
-| setup and hold, top with the partitions' views | no negative slack | setup +2.7 ps (SS), hold +1.4 ps (FF) | run 9 |
+| setup and hold, top with the partitions' views | no negative slack | setup +2.7 ps (SS), hold +1.4 ps (FF); +15.7 ps and +1.6 ps after the ECO | runs 9 and 10 |
 | flat timing across both levels | no negative slack | setup -3.7 ps (SS, one endpoint, open), hold +1.4 ps (FF) | run 9 |
 | static IR drop, partition | at most 1.5% | 1.38% (VDD), 1.38% (VSS) | run 9 |
 | static IR drop, top | at most 1.5% | 5.63% (VDD), 5.20% (VSS) (open) | run 9 |
 | IR drop of both levels together | at most 3% | 7.01% (VDD), 6.58% (VSS) (open) | run 9 |
-| DRC, LVS, routing | clean | 0 at both levels | run 9 |
+| DRC, LVS, routing | clean | 0 at both levels | runs 9 and 10 |
+| slew, capacitance, fanout, partition | within the kit's limits | passed | run 9 |
+| slew at SS, top | at most 320 ps | 6 pins over, the worst 379.9 ps (open; 20 pins in run 9) | run 10 |
 | clock slew at TT, partition | at most 60 ps | 16.6 ps | run 9 |
 | SRAM paths in func, partition | at least 63 ps | 360.5 ps worst (estimate: typical-only SRAM views) | run 9 |
 | partition utilization and aspect | 52%, 1.3 to 1 | 51.9% at the floorplan, 56.3% routed, 1.305 | runs 2 and 9 |
@@ -46,8 +48,10 @@ from 20 pins to 6, listed the inputs and wrote the record row. The IR drop at th
 | M6 bands kept free | one third of M6 | 33.2% of the partition's height; all 24 bands clear at the top | run 9 |
 | cells | about 228,000 | 302,979 routed (257,458 after synthesis) | run 9 |
 
-Each figure comes from the run named in its row. Runs 1 to 5 came from the commits that `runs/README.rst` names, and
-run 9 from commit 98fcb77 as its record describes. Closed: every row with a figure within its limit. Open: the rows
+Each figure comes from the run named in its row, and the runs came from these commits: run 1 from the RTL before
+commit 6e5a8e8 (the first branch metric, not kept), run 2 from the flow of 23b1b5a with `LANES` = 1 as committed in
+801e816, run 3 from 801e816, runs 4 and 5 from 163cda6 and 43c60ef, run 9 from 98fcb77 (its record names two commits
+that came in while it ran), and run 10 from run 9's routed top with the ECO stage of a16a11c. Closed: every row with a figure within its limit. Open: the rows
 marked open. Run records are in `runs/`. Figures marked as estimates rest on placement parasitics or on the
 typical-only SRAM timing views, and every figure of the memories' power is the specification's estimate.
 
