@@ -65,9 +65,24 @@ repair_timing -setup -skip_pin_swap
 # hold
 # flat timing read the paths from the partitions' outputs into the spine's collection registers
 # 9.9 ps short of hold at ff where this stage read 1.7 ps to spare on the views, and the reroute
-# below moves hold by a few ps more, so at the top those captures get 20 ps more hold uncertainty
+# below moves hold by a few ps more; 20 ps more on every collection register left flat timing
+# 0.2 ps and took 1,073 buffers, most of them on the short paths between collection registers
+# (run 18), so at the top only the registers that capture from a partition's output get 25 ps
+# more hold uncertainty; on a clock pin it covers their scan-in paths too, and on run 17's routed
+# top this took 721 buffers and left flat timing 8.6 ps out of the partitions (run 19 trial)
 if {$design ne "sdm_partition"} {
-  set_clock_uncertainty -hold 30 [get_pins gen_row*.u_row_stage.collection_out*/CLK]
+  set partition_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+  set partition_captures {}
+  foreach path [find_timing_paths -through $partition_outputs -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 100000] {
+    set capture [get_cells -of_objects [get_property $path endpoint]]
+    lappend partition_captures {*}[get_pins -quiet -of_objects $capture -filter "name == CLK"]
+  }
+  puts "eco: [llength $partition_captures] registers capture from the partitions' outputs"
+  if {[llength $partition_captures] == 0} {
+    error "eco: no register captures from the partitions' outputs"
+  }
+  set_clock_uncertainty -hold 35 $partition_captures
 }
 repair_timing -hold -max_buffer_percent 10
 
