@@ -148,9 +148,12 @@ PARTITION_VIEWS := $(PARTITION_DIR)/sdm_partition.lef $(PARTITION_DIR)/sdm_parti
 partition-views: $(PARTITION_VIEWS)
 
 # pin order of the routed partition, a hand-off file kept in doc/handoff
-pin-order: $(PARTITION_DIR)/final.odb
+# both levels' pin orders, kept in doc/handoff; the top's is written once the top is routed
+pin-order: $(PARTITION_DIR)/final.odb $(BUILD)/$(TOP)/final.odb $(PARTITION_VIEWS)
 	DESIGN=$(PARTITION) OUT_DIR=$(PARTITION_DIR) PIN_ORDER=doc/handoff/sdm_partition_pin_order.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(PARTITION_DIR)/pin_order.log flow/pin_order.tcl
+	DESIGN=$(TOP) OUT_DIR=$(BUILD)/$(TOP) PIN_ORDER=doc/handoff/frombork_sdm_pin_order.txt \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/$(TOP)/pin_order.log flow/pin_order.tcl
 
 # top
 TOP_DIR := $(BUILD)/$(TOP)

@@ -53,7 +53,7 @@ Outline and orientation
 ================================ =========================================================================================
 item                             value
 ================================ =========================================================================================
-outline                          297.216 x 447.12 um, the die area of the routed top (run 17)
+outline                          297.216 x 447.12 um, the die area of the routed top (run 20)
 orientation                      ``R0``, symbols in at the north edge and LLRs out at the south edge
 origin                           on a multiple of 1.728 um in x, where the site and the vertical tracks meet again, and of
                                  8.64 um in y, where the rows and the M4 and M6 tracks meet again
@@ -69,7 +69,7 @@ Pins
 ----
 
 Every signal pin is on the north or the south edge, on M5 and M7 in turn, 0.4 um deep. The table lists them from west
-to east as they stand in the routed top of run 17. Within a bus the bits rise from west to east. The symbols of lane
+to east as they stand in the routed top of run 20. Within a bus the bits rise from west to east. The symbols of lane
 ``n`` are bits ``28n + 27 : 28n`` of ``sym_data`` with bit ``n`` of ``sym_valid`` and ``sym_start``. Its LLRs are bits
 ``60n + 59 : 60n`` of ``llr_data`` with bit ``n`` of ``llr_valid`` and ``llr_start`` and bits ``8n + 7 : 8n`` of
 ``llr_window``.
@@ -95,7 +95,7 @@ south LLRs of lanes 1, 3, 5 and 7                                           148.
 
 The even lanes are served by the west column and the odd lanes by the east column, so each half of an edge faces the
 partitions that use it. The position and layer of every pin are in ``frombork_sdm_pin_order.txt``, written by
-``flow/pin_order.tcl``. The partition's own pin order is kept in ``doc/handoff/sdm_partition_pin_order.txt``.
+``flow/pin_order.tcl``; both levels' pin orders from run 20 are kept in ``doc/handoff/``.
 
 M6 bands for chip buses
 -----------------------
@@ -114,15 +114,15 @@ row    band bottoms, y in um from the macro's origin (each band is 5.376 um high
 3      24.880, 41.072, 57.264, 73.456, 89.648, 105.840
 ====== =========================================================================================================
 
-The heights are those of the top's abstract from the routed top of run 17, and ``flow/check_bands.py`` found all 24
-bands free of metal in the top's stream of run 17. A chip bus in a band must stay on M6 across the whole macro, since
+The heights are those of the top's abstract from the routed top of run 20, and ``flow/check_bands.py`` found all 24
+bands free of metal in the top's stream of run 20. A chip bus in a band must stay on M6 across the whole macro, since
 M5 below the bands and M7 above them are blocked.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9 only. Each has 27 straps 1.6 um wide that run the full height of the macro, from y =
-2.151 um to 444.969 um, on a pitch of 10.8 um (run 17). The chip's supply joins these straps.
+2.151 um to 444.969 um, on a pitch of 10.8 um (run 20). The chip's supply joins these straps.
 
 ====== ======================================================================================================
 net    left edges of the M9 straps, x in um
@@ -140,10 +140,10 @@ item                                           value
 feed assumed by the top's IR analysis          every M9 strap of each rail along its whole length (the sign-off
                                                analysis feeds a block at its pins on their highest layer); with
                                                bumps, the chip's own drop to the straps comes on top
-static IR drop at the top, VDD and VSS         0.59% and 0.49% (run 17), at SS with each partition at its own
+static IR drop at the top, VDD and VSS         0.60% and 0.49% (run 20), at SS with each partition at its own
                                                run's 42.4 mW
-static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 17)
-power at the workload, SS                      349.0 mW, 339.2 mW of it in the partitions (run 17), with the
+static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 20)
+power at the workload, SS                      349.1 mW, 339.2 mW of it in the partitions (run 20), with the
                                                memories' power as estimated
 ============================================== ====================================================================
 
@@ -153,10 +153,10 @@ Clocks
 ================ ============= =================== ============================================================
 clock            period        entry               insertion delay at the registers, SS / TT / FF
 ================ ============= =================== ============================================================
-``core_clk``     1.25 ns       north edge, x =     spine's registers 499.7 / 386.9 / 322.6 ps; partitions'
+``core_clk``     1.25 ns       north edge, x =     spine's registers 499.6 / 386.8 / 322.5 ps; partitions'
                  (10 ns in     78.060 um, M5       registers: the arrival at the partition's clock pin plus
-                 shift)                            240.7 / 179.2 / 145.5 ps inside it (run 17)
-``hclk``         2.5 ns        north edge, x =     124.3 / 90.7 / 72.7 ps (run 17)
+                 shift)                            240.7 / 179.2 / 145.5 ps inside it (run 20)
+``hclk``         2.5 ns        north edge, x =     124.0 / 90.3 / 72.3 ps (run 20)
                  (10 ns in     79.248 um, M7
                  shift)
 ================ ============= =================== ============================================================
@@ -268,15 +268,15 @@ to 7, partition ``u_part p``)
 
 Every scan flop passes its inverted output to the next, so a chain of odd length inverts the data between ``scan_in``
 and ``scan_out``. There are 35,720 scan flops, and the longest chain has 573, against the specification's limit of
-1,200 (run 17). A chain never mixes clock domains or ends on a synchronizer's first stage. Shifting every chain through
-the flat netlists passed in run 17. Shift is the only test mode that is timed, so capture at speed is not signed off.
+1,200 (run 20). A chain never mixes clock domains or ends on a synchronizer's first stage. Shifting every chain through
+the flat netlists passed in run 20. Shift is the only test mode that is timed, so capture at speed is not signed off.
 
 Memory BIST
 -----------
 
 The BIST controller runs March C- at the core clock on all 40 memories at once, and is started and read over
 AHB-Lite. A run takes about 1,307 ``core_clk`` cycles from the start write to ``BIST_DONE``, and 1,351 when it is started
-right after a core reset (run 3). The flat simulation of run 17 took 1,306 to 1,307 cycles, and 1,354 right after a core reset.
+right after a core reset (run 3). The flat simulation of run 20 took 1,306 to 1,307 cycles, and 1,354 right after a core reset.
 
 #. Read ``STATUS`` (0x008) until ``CORE_IN_RESET`` (bit 8) and ``BIST_BUSY`` (bit 4) are 0.
 #. Write 0x0000_0002 to ``CTRL`` (0x004), which sets ``BIST_START``.
@@ -309,16 +309,15 @@ The memories have only a typical timing view and an estimated power, so these fi
 
 * the timing of every path into or out of a memory, at every corner, in the macro's timing models and in flat timing,
   where the typical view serves each corner with a 10% derate
-* the setup slack of the memory paths in functional mode, 360.5 ps at worst in the partition (run 17)
+* the setup slack of the memory paths in functional mode, 360.5 ps at worst in the partition (run 20)
 * the memories' power, 3 mW a single-port and 5 mW a two-port memory at full access from the specification, and with
   it the power and IR-drop figures above
 
 Open items
 ----------
 
-* The macro is not signed off. In run 17 every check of the top passed but hold at FF: -2.0 ps on 13 paths from the
-  partitions' outputs into the spine's collection registers, -9.9 ps on 60 such paths in flat timing. The fix in the
-  top's ECO has not yet been through a whole build.
+* The macro is signed off (release 1.0, run 20), but its hold at FF passes by 0.1 ps on a scan-in path inside the
+  spine, with no margin beyond the limit.
 * Capture at speed has no timing mode.
 * The memories have no layout in the stream and only a typical timing view.
 * Placement other than ``R0`` has not been checked.

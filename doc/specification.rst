@@ -550,18 +550,18 @@ pitch of 5.4 um for each net leave a segment's middle at most 2.7 um from a via.
 leave an M6 crossing at most 5.4 um of M7 from M8, and M9 straps at 10.8 um for each net feed each M8 strap every
 10.8 um. M7 straps take 20% of M7, which the top's signals and clock wires share (8.9 mm of M7 signal wire in run 9).
 
-=========  ====================================  ==========  ==========  ===========
-level      structure                             resistance  current     drop bound
-=========  ====================================  ==========  ==========  ===========
-M6         0.288 um strap, up to 2.7 um          3.6 ohm     0.24 mA     0.87 mV
-V6         3 by 2 cuts at each crossing          1.37 ohm    0.24 mA     0.33 mV
-M7         0.544 um strap, up to 5.4 um          4.0 ohm     0.12 mA     0.48 mV
-V7         147 cuts at each crossing             0.06 ohm    0.5 mA      0.03 mV
-M8         1.6 um strap, 7.5 mA over 126 um      0.25 ohm/um 0.06 mA/um  0.22 mV
-V8         196 cuts at each crossing             0.03 ohm    0.8 mA      0.03 mV
-M9         fed along its length                  --          --          0
-total                                                                    1.96 mV
-=========  ====================================  ==========  ==========  ===========
+=========  ====================================  ===========  ==========  ===========
+level      structure                             resistance   current     drop bound
+=========  ====================================  ===========  ==========  ===========
+M6         0.288 um strap, up to 2.7 um          3.6 ohm      0.24 mA     0.87 mV
+V6         3 by 2 cuts at each crossing          1.37 ohm     0.24 mA     0.33 mV
+M7         0.544 um strap, up to 5.4 um          4.0 ohm      0.12 mA     0.48 mV
+V7         147 cuts at each crossing             0.06 ohm     0.5 mA      0.03 mV
+M8         1.6 um strap, 7.5 mA over 126 um      0.25 ohm/um  0.06 mA/um  0.22 mV
+V8         196 cuts at each crossing             0.03 ohm     0.8 mA      0.03 mV
+M9         fed along its length                  --           --          0
+total                                                                     1.96 mV
+=========  ====================================  ===========  ==========  ===========
 
 The bound is 0.31% of 0.63 V against the top's share of 1.5%. On the placed top, analyze_power_grid read 1.19 mV on VDD
 and 1.28 mV on VSS at the worst partition (run 11), of which M6 0.37, V6 0.34, M7 0.30, and V7 to M9 0.16 mV, each found

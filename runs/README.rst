@@ -2,11 +2,14 @@ Runs
 ====
 
 Each run that decided something has a record here: runs 1 to 3 each have their own, runs 4 and 5 share one, runs 6
-to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, and runs 11 to 17 each have their own
-(``r07`` to ``r13``).
+to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, runs 11 to 16 each have their own
+(``r07`` to ``r12``), runs 17 and 18 share ``r13``, and runs 19 to 21 with the release runs share ``r14``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
-own extraction. ``signoff.csv`` holds the figures of run 17, written by the sign-off command with ``--record``.
+own extraction. ``signoff.csv`` holds the figures of run 20, written by the sign-off command with ``--record``.
+
+**Release 1.0** is run 20 (commit ca67d85): ``make signoff`` passed at both levels from a clean checkout, and
+``signoff run --release`` passed at each level on its build.
 
 === ============================ ==================== ============= ========= ===== ======== === ==================================
 run what                         stage reached        WNS           TNS       hold  overflow DRC area
@@ -31,12 +34,13 @@ run what                         stage reached        WNS           TNS       ho
                                  FAIL                                         +1.4
 10  top ECO for slew             signed (FAIL: IR,    -- / +15.7    -- / 0    +1.6  0        0   slew misses 20 to 6 pins at SS
                                  slew, levels)
-11  top power grid study         placement (own        -- / --       -- / --   --    --       --  top drop 35.5 to 1.19 mV (VDD) at
+11  top power grid study         placement (own       -- / --       -- / --   --    --       --  top drop 35.5 to 1.19 mV (VDD) at
                                  analysis)                                                       the worst partition
 12  bench, mutants, BIST fault,  RTL                  --            --        --    --       --  bist_restart failed, RTL fixed;
     LANES = 2                                                                                    LANES = 2 bench passes
 13  scan ports by mode           signed (timing only) +24.6 /       0 / 0     +4.8  --       --  flat -3.7 to +24.6 ps
-                                                      +221.4                  / +1.6
+                                                      +221.4                  /
+                                                                              +1.6
 14  top clock entry              routed (trial)       -- / +16.4    -- / 0    -5.3  0        1   hold buffers 2,462 to 1,724
 15  top slew margins             signed (electrical,  -- / +11.7    -- / 0    +2.0  0        --  slew 6 pins over to none
                                  slack)
@@ -45,4 +49,13 @@ run what                         stage reached        WNS           TNS       ho
 17  make signoff, clean clone    partition PASS (and  +24.6 /       0 / 0     +4.8  0        0   top IR 0.59%, split 1.97%; top
     at 6c9aadc                   release PASS); top   +195.0                  /                  hold at FF and flat hold fail
                                  FAIL (hold, faults)                          -2.0
+18  top ECO hold trial on run    signed (slack only)  -- / +198.1   -- / 0    +2.1  --       0   1,073 ECO hold buffers; flat hold
+    17's routed top                                                                              +0.2 ps at FF
+19  ECO hold margin on the       signed (slack only)  -- / +193.8   -- / 0    +0.1  --       0   721 ECO hold buffers; flat hold
+    partitions' captures only                                                                    out of the partitions +8.6 ps
+20  make signoff, clean clone    both SIGNOFF PASS;   +24.6 /       0 / 0     +4.8  0        0   release 1.0; top IR 0.60%, split
+    at ca67d85                   release PASS at both +193.8                  /                  1.98%; 14,439 top cells, 2,938
+                                 levels                                       +0.1               hold buffers
+21  ECO: early derate on the     flat timing (trial)  -- / --       -- / --   -2.3  --       --  78 ECO hold buffers; flat hold
+    partitions' outputs                                                                          -2.3 ps at FF, not taken
 === ============================ ==================== ============= ========= ===== ======== === ==================================

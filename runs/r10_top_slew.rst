@@ -6,15 +6,15 @@ Run 10's ECO left six pins over the 320 ps slew limit at SS, the worst ``llr_dat
 down the spine on M3 or M5, driven by an INVx1, BUFx2 or BUFx3. None runs over a partition, so a buffer can stand
 anywhere along them.
 
-================================================ =================== ======================== ========== ========
-pin (run 10, SS)                                 net                 driver to load           routed     wire C
-================================================ =================== ======================== ========== ========
-``llr_data[111]`` D 379.9, ``_6791_/Y`` 354.6    ``collection[1026]`` INVx1 to a flop         117 um     26.5 fF
-``_5620_/Y`` 336.2                               ``distribution[248]`` INVx1 to ``u_part2``   121 um     25.3 fF
-``llr_data[87]`` D 329.3                         ``collection[1002]`` INVx1 to a flop         103 um     21.2 fF
-``place2757/Y`` 322.7                            ``net2757``         BUFx2 to ``u_part7``     220 um     47.4 fF
-``collection_out[422]`` D 320.0                  ``net1768``         BUFx2 to a flop          154 um     33.9 fF
-================================================ =================== ======================== ========== ========
+================================================ ===================== ======================== ========== ========
+pin (run 10, SS)                                 net                   driver to load           routed     wire C
+================================================ ===================== ======================== ========== ========
+``llr_data[111]`` D 379.9, ``_6791_/Y`` 354.6    ``collection[1026]``  INVx1 to a flop          117 um     26.5 fF
+``_5620_/Y`` 336.2                               ``distribution[248]`` INVx1 to ``u_part2``     121 um     25.3 fF
+``llr_data[87]`` D 329.3                         ``collection[1002]``  INVx1 to a flop          103 um     21.2 fF
+``place2757/Y`` 322.7                            ``net2757``           BUFx2 to ``u_part7``     220 um     47.4 fF
+``collection_out[422]`` D 320.0                  ``net1768``           BUFx2 to a flop          154 um     33.9 fF
+================================================ ===================== ======================== ========== ========
 
 The slews were read at each stage of run 10's flow. Up to global route, after its own repair, only ``test_mode``
 was over (866 ps), and the route's later violators read 189 to 317 ps on the estimate. Detailed routing showed 20

@@ -10,21 +10,21 @@ command's ``faults`` check plants each fault in a copy of the project and its bu
 it to pass on a clean copy and fail with the given words on the damaged one. The build scripts are in
 ``tests/faults/``; each refuses to run when ``build`` is a link, so that it can only damage the copy.
 
-===================== ============= ================================================= ============================ ==================================
-fault                 level         damage                                            check                        clean copy, then damaged copy
-===================== ============= ================================================= ============================ ==================================
-``bank_turned``       partition     first bank turned to R0 and moved 1.08 um east    ``check_targets.tcl``        meets the targets; the bank is R0,
-                                                                                                                   not MY, and not flush with the core
-``sram_address_delayed`` partition  8 hold buffers before each address pin of bank 0  ``check_sram_slack.tcl``     bank 0 in +360.5 ps; -168.6 ps,
-                                                                                                                   misses 63 ps
-``strap_in_band``     partition     an M6 strap moved into the first M6 band (GDS)    ``check_bands.py``           0 bands with metal; one blocked
-``scan_chain_cut``    top           one partition flop's scan input tied low          ``check_scan_chains.tcl``    pass; chain 1 broken, 86 flops on
-                                                                                                                   no chain
-``slvt_swapped``      top           partition cells swapped to SLVT up to 40%         ``check_slvt.tcl``           0.7%; 38.2%, over 35%
-``heavy_partition_wires`` top       partition SPEF capacitance unit ten times larger  ``flat_timing.sh``, func TT  +243.4 ps; -837.5 ps, 5,718
-                                                                                                                   setup endpoints miss
-``scan_input_tied``   top           one flop's scan input tied low in the netlist     ``tests/flat/run.sh``, scan  0 of 64 chains fail; 8 fail
-===================== ============= ================================================= ============================ ==================================
+========================= ============= ================================================= ============================ ==================================
+fault                     level         damage                                            check                        clean copy, then damaged copy
+========================= ============= ================================================= ============================ ==================================
+``bank_turned``           partition     first bank turned to R0 and moved 1.08 um east    ``check_targets.tcl``        meets the targets; the bank is R0,
+                                                                                                                       not MY, and not flush with the core
+``sram_address_delayed``  partition     8 hold buffers before each address pin of bank 0  ``check_sram_slack.tcl``     bank 0 in +360.5 ps; -168.6 ps,
+                                                                                                                       misses 63 ps
+``strap_in_band``         partition     an M6 strap moved into the first M6 band (GDS)    ``check_bands.py``           0 bands with metal; one blocked
+``scan_chain_cut``        top           one partition flop's scan input tied low          ``check_scan_chains.tcl``    pass; chain 1 broken, 86 flops on
+                                                                                                                       no chain
+``slvt_swapped``          top           partition cells swapped to SLVT up to 40%         ``check_slvt.tcl``           0.7%; 38.2%, over 35%
+``heavy_partition_wires`` top           partition SPEF capacitance unit ten times larger  ``flat_timing.sh``, func TT  +243.4 ps; -837.5 ps, 5,718
+                                                                                                                       setup endpoints miss
+``scan_input_tied``       top           one flop's scan input tied low in the netlist     ``tests/flat/run.sh``, scan  0 of 64 chains fail; 8 fail
+========================= ============= ================================================= ============================ ==================================
 
 ``signoff run --only faults`` on run 9's partition and run 10's top caught all seven (3 of 3 items at the partition
 in 66 s, 4 of 4 at the top in 667 s at ``-j 2``). Flat timing runs one session (func at TT) in its fault, since SS

@@ -27,14 +27,14 @@ T1). With the fix every bench run passes at both levels.
 
 ``signoff run --only bench,coverage,mutants`` at ``-j 3`` and ``-j 4``, same draw of mutants as run 9:
 
-====================== ================= ================= ================= =================
-figure                 partition, run 9  partition, now    top, run 9        top, now
-====================== ================= ================= ================= =================
-bench runs passed      8 of 8            11 of 11          8 of 8            11 of 11
-mutants caught, all    26 of 30          26 of 30          27 of 30          27 of 30
-mutants caught, control 15 of 20         16 of 20          16 of 20          18 of 20
-lines and branches     100%              100%              100%              100%
-====================== ================= ================= ================= =================
+======================== ================= ================= ================= =================
+figure                   partition, run 9  partition, now    top, run 9        top, now
+======================== ================= ================= ================= =================
+bench runs passed        8 of 8            11 of 11          8 of 8            11 of 11
+mutants caught, all      26 of 30          26 of 30          27 of 30          27 of 30
+mutants caught, control  15 of 20          16 of 20          16 of 20          18 of 20
+lines and branches       100%              100%              100%              100%
+======================== ================= ================= ================= =================
 
 The "now" figures are those of the test command's run from a clean clone at commit 45754c5 (run 16), on the fixed
 RTL. The first form of ``bist_restart``, with one reset and restart, let mutant 14 (the start toggle left unreset by

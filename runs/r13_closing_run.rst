@@ -34,27 +34,27 @@ repair read these paths on the views with 1.7 ps to spare and added one buffer; 
 -2.0 ps, and flat timing, which sees the partition's own clock tree and output path, -9.9 ps. The fault is refused
 because its own check, flat timing at TT, already fails on the clean build.
 
-============================= =================== ======================== ==========================
-figure                        run 9               run 17                   limit
-============================= =================== ======================== ==========================
-IR drop, top, VDD / VSS       5.63% / 5.20%       0.59% / 0.49%            1.5%
-IR split, VDD / VSS           7.01% / 6.58%       1.97% / 1.87%            3%
-slew at SS, top               20 pins over        none over                320 ps
-setup, top (SS)               +2.7 ps             +195.0 ps                0
-hold, top (FF)                +1.4 ps             -2.0 ps (13 endpoints)   0
-flat setup (SS)               -3.7 ps             +24.6 ps                 0
-flat hold (FF)                +1.4 ps             -9.9 ps (60 endpoints)   0
-setup, hold, partition        +24.6, +4.8 ps      +24.6, +4.8 ps           0
-top clock arrival SS / FF     --                  499.7 / 322.6 ps         --
-top hold buffers              2,462 (run 8)       2,218 (1,765 at the tree, --
+============================= =================== ========================== ==========================
+figure                        run 9               run 17                     limit
+============================= =================== ========================== ==========================
+IR drop, top, VDD / VSS       5.63% / 5.20%       0.59% / 0.49%              1.5%
+IR split, VDD / VSS           7.01% / 6.58%       1.97% / 1.87%              3%
+slew at SS, top               20 pins over        none over                  320 ps
+setup, top (SS)               +2.7 ps             +195.0 ps                  0
+hold, top (FF)                +1.4 ps             -2.0 ps (13 endpoints)     0
+flat setup (SS)               -3.7 ps             +24.6 ps                   0
+flat hold (FF)                +1.4 ps             -9.9 ps (60 endpoints)     0
+setup, hold, partition        +24.6, +4.8 ps      +24.6, +4.8 ps             0
+top clock arrival SS / FF     --                  499.7 / 322.6 ps           --
+top hold buffers              2,462 (run 8)       2,218 (1,765 at the tree,  --
                                                   452 at global route, 1 in
                                                   the ECO)
-top cells, no fill or taps    13,963              13,719                   about 12,000 (estimate)
-mutants, top all / control    90.0 / 80.0%        96.7 / 90.0%             85 / 70%
-mutants, partition            86.7 / 75.0%        86.7 / 80.0%             85 / 70%
-DRC, LVS, routing             0                   0                        0
-power, top (SS workload)      349.5 mW            349.0 mW                 --
-============================= =================== ======================== ==========================
+top cells, no fill or taps    13,963              13,719                     about 12,000 (estimate)
+mutants, top all / control    90.0 / 80.0%        96.7 / 90.0%               85 / 70%
+mutants, partition            86.7 / 75.0%        86.7 / 80.0%               85 / 70%
+DRC, LVS, routing             0                   0                          0
+power, top (SS workload)      349.5 mW            349.0 mW                   --
+============================= =================== ========================== ==========================
 
 The top's hold buffers came to 2,218, more than the 1,724 of run 14: global route added 452 where run 14's trial
 added 40, after the slew repair at a 30% margin and the new slew limit on the partitions' inputs (177 buffers in 94

@@ -10,49 +10,48 @@ the subsystem has 8 lanes, 96 LLRs a cycle and 40 SRAMs.
 
 ![routed top](doc/images/frombork_sdm_route.png)
 
-The routed top of run 17 (commit 6c9aadc): eight partitions (outlined) in two columns of four rows, mirrored about
+The routed top of run 20 (commit ca67d85): eight partitions (outlined) in two columns of four rows, mirrored about
 the spine, under the top's M7 to M9 mesh, with the M6 bands kept for chip buses hatched. `doc/images/sdm_partition_route.png`
 shows the routed partition of the same run. Both are drawn by `flow/picture.py` from the level's DEF (`make pictures`).
 
-**Status: not signed off, not released.** The closing `make signoff` from a clean checkout at commit 6c9aadc (run 17)
-built both levels to GDS. The partition is SIGNOFF PASS, and its `--release` run passed too. The top is SIGNOFF FAIL
-on hold at FF, -2.0 ps on 13 paths from the partitions' outputs into the spine's collection registers, and on one
-planted fault whose check (flat timing) fails on the clean build for the same paths; flat timing misses hold by
-9.9 ps at FF on them. Every other check of the top passed, the IR drop among them (0.59%, from 5.63% in run 9). The
-fix, more hold uncertainty on those captures in the top's ECO, is committed but has not yet been through a whole
-build, so release 1.0 is not made. The open items stand in `signoff/pending` and below.
+**Status: release 1.0, signed off at both levels.** The closing `make signoff` from a clean checkout at commit
+ca67d85 (run 20, 112 minutes) built both levels to GDS and gave SIGNOFF PASS for the partition and for the top, with
+every own check passing: flat timing in every mode and corner, the flat scan and memory BIST simulations, and the IR
+split of both levels. `signoff run --release` then passed at each level on that build (commit 92209f0, which adds only
+run 20's `runs/signoff.csv`). Nothing stands in `signoff/pending`. The top's hold at FF passes by 0.1 ps, so it has no
+margin, and the top needs 2,938 hold buffers; both are listed under open items below.
 
 ## Targets and results
 
-Figures from run 17 (commit 6c9aadc) unless the row names another run.
+Figures from run 20 (commit ca67d85) unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| LLRs per lane and cycle | at least 12 | 12 (96 LLRs a cycle over 8 lanes) | 17 |
-| lanes | 8 to 16 | 8 (`LANES` = 1); the bench also passes at 2 on RTL | 17; 12 |
-| latency, symbol in to its LLRs out | at most 560 cycles | 534 cycles | 17 |
-| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 cycles; the flat simulation passes | 17 |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 17 |
-| RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 17 |
-| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 17 |
-| setup and hold, top with the partitions' views | no negative slack | setup +195.0 ps (SS), hold -2.0 ps (FF, 13 endpoints, open) | 17 |
-| flat timing across both levels | no negative slack | setup +24.6 ps (SS), hold -9.9 ps (FF, 60 endpoints, open) | 17 |
-| static IR drop, partition | at most 1.5% | 1.38% (VDD), 1.38% (VSS) | 17 |
-| static IR drop, top | at most 1.5% | 0.59% (VDD), 0.49% (VSS), fed along the M9 straps | 17 |
-| IR drop of both levels together | at most 3% | 1.97% (VDD), 1.87% (VSS) | 17 |
-| DRC, LVS, routing | clean | 0 at both levels | 17 |
-| slew, capacitance, fanout | within the kit's limits | passed at both levels, every corner | 17 |
-| clock slew at TT | at most 60 ps | partition 16.6 ps, top 18.4 ps | 17 |
-| SRAM paths in func, partition | at least 63 ps | 360.5 ps worst (estimate: typical-only SRAM views) | 17 |
-| partition outline | at most 12,300 um2, 52%, 1.3 to 1 | 126.144 x 97.2 um = 12,261 um2, 56.7% routed (51.9% at the floorplan, run 2), 1.305 | 17 |
-| SLVT share | at most 35% | 0.7% of 302,735 cells | 17 |
-| scan | at most 64 pairs, 1,200 flops a chain | 64 pairs, 35,720 flops, the longest chain 573; every chain shifts in the flat simulation | 17 |
-| M6 bands kept free | one third of M6 | 33.2% of the partition's height; all 24 bands clear at the top | 17 |
-| cells | about 228,000 (12,000 at the top) | partition 36,211 placed, top 13,719 (2,218 of them hold buffers) | 17 |
+| LLRs per lane and cycle | at least 12 | 12 (96 LLRs a cycle over 8 lanes) | 20 |
+| lanes | 8 to 16 | 8 (`LANES` = 1); the bench also passes at 2 on RTL | 20; 12 |
+| latency, symbol in to its LLRs out | at most 560 cycles | 534 cycles | 20 |
+| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 cycles; the flat simulation passes | 20 |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 20 |
+| RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 20 |
+| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 |
+| setup and hold, top with the partitions' views | no negative slack | setup +193.8 ps (SS), hold +0.1 ps (FF) | 20 |
+| flat timing across both levels | no negative slack | setup +24.6 ps (SS), hold +0.1 ps (FF), every mode and corner | 20 |
+| static IR drop, partition | at most 1.5% | 1.38% (VDD), 1.38% (VSS) | 20 |
+| static IR drop, top | at most 1.5% | 0.60% (VDD), 0.49% (VSS), fed along the M9 straps | 20 |
+| IR drop of both levels together | at most 3% | 1.98% (VDD), 1.87% (VSS) | 20 |
+| DRC, LVS, routing | clean | 0 at both levels | 20 |
+| slew, capacitance, fanout | within the kit's limits | passed at both levels, every corner | 20 |
+| clock slew at TT | at most 60 ps | partition 16.6 ps, top 17.8 ps | 20 |
+| SRAM paths in func, partition | at least 63 ps | 360.5 ps worst (estimate: typical-only SRAM views) | 20 |
+| partition outline | at most 12,300 um2, 52%, 1.3 to 1 | 126.144 x 97.2 um = 12,261 um2, 56.7% routed (51.9% at the floorplan, run 2), 1.305 | 20 |
+| SLVT share | at most 35% | 0.7% of 303,455 cells (2,104 SLVT) | 20 |
+| scan | at most 64 pairs, 1,200 flops a chain | 64 pairs, 35,720 flops, the longest chain 573; every chain shifts in the flat simulation | 20 |
+| M6 bands kept free | one third of M6 | 33.2% of the partition's height; all 24 bands clear at the top | 20 |
+| cells | about 228,000 (12,000 at the top) | partition 36,211 placed, top 14,439 (2,938 of them hold buffers) | 20 |
 | test command from a clean clone | aim 20 minutes | 514 s | 16 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
-specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds run 17's figures.
+specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds run 20's figures.
 
 **RTL freeze.** The RTL was frozen at commit 43c60ef. One change followed, on a failing test: the testbench run
 `bist_restart` showed a BIST start after an AHB reset ended at once by the core's resent status, and the resent status
@@ -89,8 +88,8 @@ to a cache folder outside the checkout.
 top is built, then the top's `signoff run` and own checks (`flow/check_targets.tcl`, `flow/check_scan_chains.tcl`,
 `flow/check_slvt.tcl`, `flow/check_bands.py`) beside flat timing (`make flat-timing`) and the flat scan shift and memory
 BIST simulations (`make flat-sim`), and last the IR split (`flow/check_ir_split.py`). It prints every verdict and fails
-if any failed. It took 92 minutes on 8 threads (run 17). `make signoff RECORD=1` writes both levels' figures to
-`runs/signoff.csv`. `make handoff` writes the hand-off views (below), `make pin-order` the routed partition's pin order
+if any failed. It took 112 minutes on 8 threads (run 20). `make signoff RECORD=1` writes both levels' figures to
+`runs/signoff.csv`. `make handoff` writes the hand-off views (below), `make pin-order` both levels' routed pin orders
 to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`. `tests/lanes2/run.sh` runs the bench at
 `LANES` = 2 on a copy of the RTL.
 
@@ -115,19 +114,24 @@ to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`. `te
 top's with the M6 bands open and its M9 supply pins), Liberty at SS, FF and TT (one corner a session, no port
 driver), the final netlist, SPEF for each corner, a plain SDC for each mode (func, mbist, shift) that reads in OpenSTA
 without the sign-off command, and the pin order. `doc/integration.rst` gives outline, pins, bands, supplies, clocks,
-port budgets, resets, scan and the memory BIST procedure. The views are built, not kept; `make handoff` has not yet
-been run on run 17's databases.
+port budgets, resets, scan and the memory BIST procedure. The views are built, not kept. `make handoff` ran on run
+20's databases, and each of the six SDCs read in plain `sta` with no warning (`runs/r14_release.rst`).
 
 ## Open items
 
-* The top's hold at FF: -2.0 ps on 13 paths from the partitions' outputs into the spine's collection registers
-  (run 17), and -9.9 ps on 60 such paths in flat timing, -2.4 ps on 7 at TT. The ECO's repair read them on the
-  partitions' views with 1.7 ps to spare. `flow/eco.tcl` now gives those captures 20 ps more hold uncertainty; this
-  has not been through a whole build.
-* The planted fault `heavy_partition_wires` is refused while flat timing at TT fails on the clean build.
+* The top's hold at FF passes by 0.1 ps (run 20), on a scan-in path inside the spine
+  (`gen_row[2].u_row_stage.distribution_out[80]` to `collection_out[36]/SI`); the ECO's repair leaves such paths at
+  zero on its own estimate, and nothing keeps a margin for the reroute.
+* The top has 2,938 hold buffers and 14,439 cells against the specification's estimate of about 12,000. The tree
+  leaves the partitions about 6 ps ahead of the spine's collection registers, and the ECO adds 25 ps of hold
+  uncertainty on the 600 registers that capture from the partitions (721 buffers, many of them on those registers'
+  scan-in paths). An early derate of 0.88 on the partitions' clock-to-output alone took 78 buffers in a trial on the
+  same routed top but left flat hold 2.3 ps short (run 21), so it is not in the flow; a later clock at the partitions'
+  pins is not tried.
+* The ECO's own `final_summary.rpt` reads hold at FF as -12.2 ps, since it is written with the extra uncertainty still
+  set; sign-off and flat timing read the constraints as given.
 * The IR split check is seen to fail on bad input but is not a planted fault: a fault run of either level cannot hold
   the other level's sign-off result.
-* Release 1.0 waits for a `make signoff` that passes at both levels.
 * `scan_in` arcs of the partition's view read about 110 ps more setup slack than flat timing (run 13); flat timing
   covers these paths.
 * Verilator is two-state, so the flat simulations cannot see an unknown value at `scan_out` itself; the four-state
