@@ -66,6 +66,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# the partitions' timing views
+# a view gives each arc from the clock to an output at the delay of its latest path without the
+# partition's derates, while a hold check needs the earliest path with the early derate: over the
+# partition's outputs, that is 0.902 to 0.912 of the view's arc at ff and 0.899 to 0.910 at tt
+# (see the integration notes), so the views' early derate is 0.895 where the cells' is 0.95;
+# read flat, with the partitions as netlists, the top has no such cell and the cells' derates stand
+set partition_views [get_lib_cells -quiet */sdm_partition]
+if {[llength $partition_views]} {
+  set_timing_derate -early 0.895 -cell_delay $partition_views
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -170,6 +170,13 @@ the late arrival with its spread at each corner.
 Setup uncertainty is 25 ps and hold uncertainty 10 ps in every mode, with 5% on-chip variation on cells and nets and
 10% on the memories, which have only a typical view.
 
+Inside the macro, the top's constraints give the partitions' timing views an early derate of 0.895 in place of the
+cells' 0.95. A view gives each arc from ``core_clk`` to an output as the delay of the latest path without the
+partition's derates, while a hold check needs the earliest path with the early derate. A probe on run 22's routed
+partition read, for each of the 75 outputs with a setup path in func (all but the seven scan outputs), the earliest
+arrival with the early derate against the latest without derates: 0.902 to 0.912 of it at FF and 0.899 to 0.910 at TT.
+The derate matches nothing when the top is read flat with the partitions' netlists, where the cells' own derates hold.
+
 Port budgets
 ------------
 

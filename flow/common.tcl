@@ -55,6 +55,16 @@ proc read_constraints {{mode implementation}} {
   read_sdc constraints/${design}_scan.sdc
 }
 
+# cells kept out of the repairs after the tree; at the top, the hold buffers of platform.tcl join
+# them, and the partition keeps the placement's list
+proc set_repair_dont_use {} {
+  global design dont_use_place hold_cells
+  set_dont_use $dont_use_place
+  if {$design ne "sdm_partition"} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+}
+
 proc set_parasitics_model {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_stage route {SS FF}
 set_parasitics_model
-set_dont_use $dont_use_place
+set_repair_dont_use
 
 set block [ord::get_db_block]
 set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
@@ -63,28 +63,14 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 
 # hold
-# flat timing read the paths from the partitions' outputs into the spine's collection registers
-# 9.9 ps short of hold at ff where this stage read 1.7 ps to spare on the views, and the reroute
-# below moves hold by a few ps more; 20 ps more on every collection register left flat timing
-# 0.2 ps and took 1,073 buffers, most of them on the short paths between collection registers
-# (run 18), so at the top only the registers that capture from a partition's output get 25 ps
-# more hold uncertainty; on a clock pin it covers their scan-in paths too, and on run 17's routed
-# top this took 721 buffers and left flat timing 8.6 ps out of the partitions (run 19 trial)
-if {$design ne "sdm_partition"} {
-  set partition_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
-  set partition_captures {}
-  foreach path [find_timing_paths -through $partition_outputs -path_delay min -group_path_count 100000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 100000] {
-    set capture [get_cells -of_objects [get_property $path endpoint]]
-    lappend partition_captures {*}[get_pins -quiet -of_objects $capture -filter "name == CLK"]
-  }
-  puts "eco: [llength $partition_captures] registers capture from the partitions' outputs"
-  if {[llength $partition_captures] == 0} {
-    error "eco: no register captures from the partitions' outputs"
-  }
-  set_clock_uncertainty -hold 35 $partition_captures
+# the top's constraints give the partitions' views their early arrival, so the repair reads the
+# paths out of the partitions as flat timing reads them; the reroute below moves hold slack by a
+# few tenths of a ps, and the top repairs to 3 ps so that none of it lands below zero
+if {$design eq "sdm_partition"} {
+  repair_timing -hold -max_buffer_percent 10
+} else {
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 }
-repair_timing -hold -max_buffer_percent 10
 
 # only new and resized cells move, so that the other nets keep their wires and guides
 set locked {}

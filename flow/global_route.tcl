@@ -4,7 +4,7 @@ read_stage cts {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_parasitics_model
-set_dont_use $dont_use_place
+set_repair_dont_use
 
 # routing layers
 # signals from m2, since m1 holds the cells' pins and rails, up to m6 in the partition and m7 at

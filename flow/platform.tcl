@@ -50,6 +50,12 @@ set synth_corner SS
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASR* SDF* ICG* DHL* DLL*}
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASR* ICG* DHL* DLL*}
 
+# the kit's hold buffers, which the xp bar above also keeps out, serve the top's hold repair:
+# each symbol input needs about 40 ps at ff against the mean clock arrival, which an HB4xp67
+# gives in the area of a BUFx4 and a BUFx2 gives in three cells; rvt and lvt only
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # routing layers for the parasitics estimate
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}

@@ -3,7 +3,7 @@ source flow/common.tcl
 read_stage stitch {SS FF}
 read_constraints
 set_parasitics_model
-set_dont_use $dont_use_place
+set_repair_dont_use
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -132,9 +132,9 @@ global_connect
 
 # balance
 # a partition's registers see its clock pin's arrival plus its own insertion delay, from its view
-# of each corner; the earlier of the two trees gets buffers at its root until the mean of the ss
-# and ff differences between the partitions' registers and the spine's is within 13 ps, about
-# half a buffer's delay at ss, or the order turns; parasitics come first, because the port
+# of each corner; one of the two trees gets buffers at its root until the mean of the ss and ff
+# differences between the partitions' registers and the spine's is within 13 ps of the target
+# below, about half a buffer's delay at ss, or passes it; parasitics come first, because the port
 # budgets' reference register is chosen when the constraints are read
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -191,10 +191,15 @@ proc clock_skew {} {
   return [mean $skews]
 }
 
+# the partitions' registers are aimed 10 ps after the spine's: the paths out of the partitions
+# are the crossings that are short at ff, since their views' early derate is 0.895 where the
+# cells' is 0.95, while every path into a partition kept over 30 ps of hold slack at ff with the
+# two trees 2 ps apart there (run 22 trial)
+set skew_target 10.0
 set skew [clock_skew]
 set delay_count 0
-while {abs($skew) > 13.0 && $delay_count < 24} {
-  set sinks [expr {$skew > 0 ? $register_tree_inputs : $branch_pins}]
+while {abs($skew - $skew_target) > 13.0 && $delay_count < 24} {
+  set sinks [expr {$skew > $skew_target ? $register_tree_inputs : $branch_pins}]
   lassign [lrange [[lindex $sinks 0] getAvgXY] end-1 end] x y
   set delay [place_buffer clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set net [new_clock_net clknet_delay_$delay_count]
@@ -209,11 +214,11 @@ while {abs($skew) > 13.0 && $delay_count < 24} {
   estimate_parasitics -placement
   set previous $skew
   set skew [clock_skew]
-  if {$skew * $previous < 0} {
+  if {($skew - $skew_target) * ($previous - $skew_target) < 0} {
     break
   }
 }
-puts [format "cts: %d delay buffers, partitions %.1f ps after the spine" $delay_count $skew]
+puts [format "cts: %d delay buffers, partitions %.1f ps after the spine (target %.1f)" $delay_count $skew $skew_target]
 global_connect
 estimate_parasitics -placement
 
