@@ -55,13 +55,18 @@ proc read_constraints {{mode implementation}} {
   read_sdc constraints/${design}_scan.sdc
 }
 
-# cells kept out of the repairs after the tree; at the top, the hold buffers of platform.tcl join
-# them, and the partition keeps the placement's list
-proc set_repair_dont_use {} {
-  global design dont_use_place hold_cells
-  set_dont_use $dont_use_place
+# hold repair
+# at the top, the hold buffers of platform.tcl join the repair and leave the list again after it,
+# since repair_design would take them for repeaters on long wires, which their drive can't serve
+# (56 on run 22's trial top, with slews up to 601 ps at ss against 320)
+proc repair_hold {args} {
+  global design hold_cells
   if {$design ne "sdm_partition"} {
     unset_dont_use [get_lib_cells $hold_cells]
+  }
+  repair_timing -hold {*}$args
+  if {$design ne "sdm_partition"} {
+    set_dont_use [get_lib_cells $hold_cells]
   }
 }
 

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_stage route {SS FF}
 set_parasitics_model
-set_repair_dont_use
+set_dont_use $dont_use_place
 
 set block [ord::get_db_block]
 set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
@@ -67,9 +67,9 @@ repair_timing -setup -skip_pin_swap
 # paths out of the partitions as flat timing reads them; the reroute below moves hold slack by a
 # few tenths of a ps, and the top repairs to 3 ps so that none of it lands below zero
 if {$design eq "sdm_partition"} {
-  repair_timing -hold -max_buffer_percent 10
+  repair_hold -max_buffer_percent 10
 } else {
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+  repair_hold -hold_margin 3 -max_buffer_percent 10
 }
 
 # only new and resized cells move, so that the other nets keep their wires and guides

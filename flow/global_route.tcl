@@ -4,7 +4,7 @@ read_stage cts {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_parasitics_model
-set_repair_dont_use
+set_dont_use $dont_use_place
 
 # routing layers
 # signals from m2, since m1 holds the cells' pins and rails, up to m6 in the partition and m7 at
@@ -41,7 +41,7 @@ if {$design eq "sdm_partition"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repaired.rpt
 check_placement -verbose

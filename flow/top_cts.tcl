@@ -3,7 +3,7 @@ source flow/common.tcl
 read_stage stitch {SS FF}
 read_constraints
 set_parasitics_model
-set_repair_dont_use
+set_dont_use $dont_use_place
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -225,7 +225,7 @@ estimate_parasitics -placement
 # setup and hold repair at ss and ff
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose
