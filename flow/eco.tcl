@@ -64,12 +64,14 @@ repair_timing -setup -skip_pin_swap
 
 # hold
 # the top's constraints give the partitions' views their early arrival, so the repair reads the
-# paths out of the partitions as flat timing reads them; the reroute below moves hold slack by a
-# few tenths of a ps, and the top repairs to 3 ps so that none of it lands below zero
+# paths out of the partitions as flat timing reads them; at a margin of 3 ps, this stage's own
+# extraction read +2.3 ps after the reroute and sign-off's -0.5 ps on a path out of a partition
+# (run 24 trial), so the top repairs to 8 ps, as the tree and global route stages do, which 45
+# endpoints of that routed top needed
 if {$design eq "sdm_partition"} {
   repair_hold -max_buffer_percent 10
 } else {
-  repair_hold -hold_margin 3 -max_buffer_percent 10
+  repair_hold -hold_margin 8 -max_buffer_percent 10
 }
 
 # only new and resized cells move, so that the other nets keep their wires and guides
