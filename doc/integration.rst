@@ -140,10 +140,10 @@ item                                           value
 feed assumed by the top's IR analysis          every M9 strap of each rail along its whole length (the sign-off
                                                analysis feeds a block at its pins on their highest layer); with
                                                bumps, the chip's own drop to the straps comes on top
-static IR drop at the top, VDD and VSS         0.60% and 0.49% (run 20), at SS with each partition at its own
+static IR drop at the top, VDD and VSS         0.57% and 0.47% (run 26), at SS with each partition at its own
                                                run's 42.4 mW
 static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 20)
-power at the workload, SS                      349.1 mW, 339.2 mW of it in the partitions (run 20), with the
+power at the workload, SS                      348.7 mW, 339.2 mW of it in the partitions (run 26), with the
                                                memories' power as estimated
 ============================================== ====================================================================
 
@@ -153,10 +153,10 @@ Clocks
 ================ ============= =================== ============================================================
 clock            period        entry               insertion delay at the registers, SS / TT / FF
 ================ ============= =================== ============================================================
-``core_clk``     1.25 ns       north edge, x =     spine's registers 499.6 / 386.8 / 322.5 ps; partitions'
+``core_clk``     1.25 ns       north edge, x =     spine's registers 471.5 / 365.7 / 305.7 ps; partitions'
                  (10 ns in     78.060 um, M5       registers: the arrival at the partition's clock pin plus
-                 shift)                            240.7 / 179.2 / 145.5 ps inside it (run 20)
-``hclk``         2.5 ns        north edge, x =     124.0 / 90.3 / 72.3 ps (run 20)
+                 shift)                            240.7 / 179.2 / 145.5 ps inside it (run 26)
+``hclk``         2.5 ns        north edge, x =     124.4 / 90.9 / 72.8 ps (run 26)
                  (10 ns in     79.248 um, M7
                  shift)
 ================ ============= =================== ============================================================
@@ -172,10 +172,11 @@ Setup uncertainty is 25 ps and hold uncertainty 10 ps in every mode, with 5% on-
 
 Inside the macro, the top's constraints give the partitions' timing views an early derate of 0.895 in place of the
 cells' 0.95. A view gives each arc from ``core_clk`` to an output as the delay of the latest path without the
-partition's derates, while a hold check needs the earliest path with the early derate. A probe on run 22's routed
-partition read, for each of the 75 outputs with a setup path in func (all but the seven scan outputs), the earliest
-arrival with the early derate against the latest without derates: 0.902 to 0.912 of it at FF and 0.899 to 0.910 at TT.
-The derate matches nothing when the top is read flat with the partitions' netlists, where the cells' own derates hold.
+partition's derates, while a hold check needs the earliest path with the early derate. A probe on the routed partition
+of runs 22 to 26 read, for each of the 75 outputs with a setup path in func (all but the seven scan outputs), the
+earliest arrival with the early derate against the latest without derates: 0.902 to 0.912 of it at FF and 0.899 to
+0.910 at TT. The derate matches nothing when the top is read flat with the partitions' netlists, where the cells' own
+derates hold.
 
 Port budgets
 ------------
@@ -323,8 +324,7 @@ The memories have only a typical timing view and an estimated power, so these fi
 Open items
 ----------
 
-* The macro is signed off (release 1.0, run 20), but its hold at FF passes by 0.1 ps on a scan-in path inside the
-  spine, with no margin beyond the limit.
+* The macro is signed off (release 1.1, run 26); its hold at FF passes by 3.8 ps.
 * Capture at speed has no timing mode.
 * The memories have no layout in the stream and only a typical timing view.
 * Placement other than ``R0`` has not been checked.

@@ -3,13 +3,14 @@ Runs
 
 Each run that decided something has a record here: runs 1 to 3 each have their own, runs 4 and 5 share one, runs 6
 to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, runs 11 to 16 each have their own
-(``r07`` to ``r12``), runs 17 and 18 share ``r13``, and runs 19 to 21 with the release runs share ``r14``.
+(``r07`` to ``r12``), runs 17 and 18 share ``r13``, runs 19 to 21 with the release runs share ``r14``, and runs 22 to
+26 with the release runs share ``r15``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
-own extraction. ``signoff.csv`` holds the figures of run 20, written by the sign-off command with ``--record``.
+own extraction. ``signoff.csv`` holds the figures of run 26, written by the sign-off command with ``--record``.
 
-**Release 1.0** is run 20 (commit ca67d85): ``make signoff`` passed at both levels from a clean checkout, and
-``signoff run --release`` passed at each level on its build.
+**Release 1.0** is run 20 (commit ca67d85) and **release 1.1** is run 26 (commit 9c9a7f2): in each, ``make signoff``
+passed at both levels from a clean checkout, and ``signoff run --release`` passed at each level on its build.
 
 === ============================ ==================== ============= ========= ===== ======== === ==================================
 run what                         stage reached        WNS           TNS       hold  overflow DRC area
@@ -58,4 +59,16 @@ run what                         stage reached        WNS           TNS       ho
                                  levels                                       +0.1               hold buffers
 21  ECO: early derate on the     flat timing (trial)  -- / --       -- / --   -2.3  --       --  78 ECO hold buffers; flat hold
     partitions' outputs                                                                          -2.3 ps at FF, not taken
+22  HB hold buffers, views'      signed (slack only)  -- / +158.0   -- / 0    +2.7  --       --  1,031 hold buffers, 12,530 top
+    derate (trial)                                                                               cells; electrical failed (HB
+                                                                                                 cells as repeaters)
+23  balance aimed at +10 ps      global route         -- / +199.2   -- / 0    +5.7  --       --  863 hold buffers at global
+    (trial, 4 threads)                                                                           route; stopped
+24  HB cells in hold repair only signed (slack,       -- / +177.6   -- / 0    -0.5  --       --  865 hold buffers, 12,351 top
+    (trial)                      electrical)                                                     cells; flat hold +2.7 ps
+25  ECO hold at 8 ps on run 24's signed (slack,       -- / +178.0   -- / 0    +3.8  --       --  904 hold buffers, 12,390 top
+    routed top (trial)           electrical)                                                     cells; flat hold +3.8 ps
+26  make signoff, clean clone    both SIGNOFF PASS;   +24.6 /       0 / 0     +4.8  0        0   release 1.1; top IR 0.57%, split
+    at 9c9a7f2                   release PASS at both +178.0                  /                  1.95%; 12,390 top cells, 904
+                                 levels                                       +3.8               hold buffers
 === ============================ ==================== ============= ========= ===== ======== === ==================================
