@@ -8,8 +8,24 @@ BUILD := build
 
 export TMPDIR := /tmp
 
+# configuration
+# 8lane is release 1.x (one lane a partition), 16lane the derivative with two; both build from
+# the same rtl, the derivative with SDM_TWO_LANES defined, each level in a build folder of its own
+CONFIG ?= 8lane
+ifeq ($(CONFIG),8lane)
 PARTITION := sdm_partition
 TOP := frombork_sdm
+RTL_DEFINES :=
+else ifeq ($(CONFIG),16lane)
+PARTITION := sdm_partition_2lane
+TOP := frombork_sdm_16lane
+RTL_DEFINES := SDM_TWO_LANES
+else
+$(error CONFIG is 8lane or 16lane, not $(CONFIG))
+endif
+export PARTITION TOP RTL_DEFINES
+
+RTL_HEADERS := rtl/sdm_config.svh
 PARTITION_RTL ?= rtl/sdm_pkg.sv $(filter-out rtl/sdm_pkg.sv,$(wildcard rtl/*.sv))
 TOP_RTL ?= $(PARTITION_RTL)
 
@@ -63,9 +79,9 @@ FLOW_COMMON := flow/platform.tcl flow/common.tcl
 
 # partition
 PARTITION_DIR := $(BUILD)/$(PARTITION)
-PARTITION_SDC := constraints/$(PARTITION).sdc constraints/$(PARTITION)_scan.sdc
+PARTITION_SDC := constraints/sdm_partition.sdc constraints/sdm_partition_scan.sdc
 
-$(PARTITION_DIR)/synth.v: $(call sums,$(PARTITION_RTL)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
+$(PARTITION_DIR)/synth.v: $(call sums,$(PARTITION_RTL) $(RTL_HEADERS)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
 	@mkdir -p $(@D)
 	DESIGN=$(PARTITION) OUT_DIR=$(@D) YOSYS_THREADS=$(YOSYS_THREADS) RTL_FILES="$(PARTITION_RTL)" \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -137,28 +153,28 @@ partition-extract: $(PARTITION_DIR)/final.spef
 
 # partition views for the top
 # one session a corner, from the routed partition and its parasitics
-$(PARTITION_DIR)/sdm_partition_%.lib: $(PARTITION_DIR)/final.spef $(call sums,flow/views.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
+$(PARTITION_DIR)/$(PARTITION)_%.lib: $(PARTITION_DIR)/final.spef $(call sums,flow/views.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(PARTITION_SDC))
 	CORNER=$* $(call openroad_stage_command,$(PARTITION),views,views_$*)
 
-$(PARTITION_DIR)/sdm_partition.lef: $(PARTITION_DIR)/sdm_partition_SS.lib
+$(PARTITION_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/$(PARTITION)_SS.lib
 
-PARTITION_VIEWS := $(PARTITION_DIR)/sdm_partition.lef $(PARTITION_DIR)/sdm_partition_SS.lib \
-                   $(PARTITION_DIR)/sdm_partition_FF.lib $(PARTITION_DIR)/sdm_partition_TT.lib
+PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef $(PARTITION_DIR)/$(PARTITION)_SS.lib \
+                   $(PARTITION_DIR)/$(PARTITION)_FF.lib $(PARTITION_DIR)/$(PARTITION)_TT.lib
 
 partition-views: $(PARTITION_VIEWS)
 
 # pin order of the routed partition, a hand-off file kept in doc/handoff
 # both levels' pin orders, kept in doc/handoff; the top's is written once the top is routed
 pin-order: $(PARTITION_DIR)/final.odb $(BUILD)/$(TOP)/final.odb $(PARTITION_VIEWS)
-	DESIGN=$(PARTITION) OUT_DIR=$(PARTITION_DIR) PIN_ORDER=doc/handoff/sdm_partition_pin_order.txt \
+	DESIGN=$(PARTITION) OUT_DIR=$(PARTITION_DIR) PIN_ORDER=doc/handoff/$(PARTITION)_pin_order.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(PARTITION_DIR)/pin_order.log flow/pin_order.tcl
-	DESIGN=$(TOP) OUT_DIR=$(BUILD)/$(TOP) PIN_ORDER=doc/handoff/frombork_sdm_pin_order.txt \
+	DESIGN=$(TOP) OUT_DIR=$(BUILD)/$(TOP) PIN_ORDER=doc/handoff/$(TOP)_pin_order.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/$(TOP)/pin_order.log flow/pin_order.tcl
 
 # top
 TOP_DIR := $(BUILD)/$(TOP)
-TOP_SDC := constraints/$(TOP).sdc constraints/$(TOP)_scan.sdc
-$(TOP_DIR)/synth.v: $(call sums,$(TOP_RTL)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
+TOP_SDC := constraints/frombork_sdm.sdc constraints/frombork_sdm_scan.sdc
+$(TOP_DIR)/synth.v: $(call sums,$(TOP_RTL) $(RTL_HEADERS)) $(call sums,flow/synth.tcl) $(call sums,flow/platform.tcl) | $(LIB_COPIES)
 	@mkdir -p $(@D)
 	DESIGN=$(TOP) OUT_DIR=$(@D) YOSYS_THREADS=$(YOSYS_THREADS) BLACK_BOXES=$(PARTITION) RTL_FILES="$(TOP_RTL)" \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -209,7 +225,7 @@ $(TOP_DIR)/final.v: $(TOP_DIR)/final.spef
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds $(call sums,flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ \
-	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/sdm_partition.lef)" \
+	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/$(PARTITION).lef)" \
 	  -rd cell_gds="$(KIT_GDS) $(PARTITION_DIR)/final.gds" -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt
 
 top-synth: $(TOP_DIR)/synth.v
@@ -239,14 +255,14 @@ $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place_timing.rpt $(call sums,flow/p
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place_timing.rpt $(call sums,flow/picture.py)
 	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(TOP_DIR)/place.def -rd png_file=$@ \
-	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/sdm_partition.lef)"
+	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/$(PARTITION).lef)"
 
 # the routed pictures kept in doc/images, from each level's final def
 pictures: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
-	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(PARTITION_DIR)/final.def -rd png_file=doc/images/sdm_partition_route.png \
+	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(PARTITION_DIR)/final.def -rd png_file=doc/images/$(PARTITION)_route.png \
 	  -rd lef_files="$(KIT_LEFS)"
-	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(TOP_DIR)/final.def -rd png_file=doc/images/frombork_sdm_route.png \
-	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/sdm_partition.lef)"
+	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(TOP_DIR)/final.def -rd png_file=doc/images/$(TOP)_route.png \
+	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/$(PARTITION).lef)"
 
 # continuous integration: the partition through global placement
 ci: $(PARTITION_DIR)/global_place.odb
@@ -348,10 +364,10 @@ endef
 $(HANDOFF_PARTITION)/$(PARTITION).gds: $(PARTITION_DIR)/final.gds
 	$(handoff_copy)
 
-$(HANDOFF_PARTITION)/$(PARTITION).lef: $(PARTITION_DIR)/sdm_partition.lef
+$(HANDOFF_PARTITION)/$(PARTITION).lef: $(PARTITION_DIR)/$(PARTITION).lef
 	$(handoff_copy)
 
-$(HANDOFF_PARTITION)/$(PARTITION)_%.lib: $(PARTITION_DIR)/sdm_partition_%.lib
+$(HANDOFF_PARTITION)/$(PARTITION)_%.lib: $(PARTITION_DIR)/$(PARTITION)_%.lib
 	$(handoff_copy)
 
 # the kit has one set of extraction rules, so one extraction serves every corner

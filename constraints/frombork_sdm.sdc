@@ -72,7 +72,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # partition's outputs, that is 0.902 to 0.912 of the view's arc at ff and 0.899 to 0.910 at tt
 # (see the integration notes), so the views' early derate is 0.895 where the cells' is 0.95;
 # read flat, with the partitions as netlists, the top has no such cell and the cells' derates stand
-set partition_views [get_lib_cells -quiet */sdm_partition]
+set partition_views [get_lib_cells -quiet */sdm_partition*]
 if {[llength $partition_views]} {
   set_timing_derate -early 0.895 -cell_delay $partition_views
 }

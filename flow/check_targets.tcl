@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures {}
-set partition [expr {$design eq "sdm_partition"}]
+set partition [expr {$design eq $partition_name}]
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -162,7 +162,7 @@ if {$partition} {
   # top: eight partitions in two columns, the east column mirrored, rows at most 10 um apart
   set rows {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sdm_partition"} {
+    if {[[$inst getMaster] getName] ne $partition_name} {
       continue
     }
     regexp {u_part([0-9]+)} [$inst getName] -> index

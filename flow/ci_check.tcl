@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   if {$x % $grid != 0 || $y % $grid != 0} {
     lappend failures "macro $name is off the manufacturing grid"
   }
-  if {$design eq "sdm_partition" && [$inst getOrient] ne "MY"} {
+  if {$design eq $partition_name && [$inst getOrient] ne "MY"} {
     lappend failures "macro $name is [$inst getOrient], not MY with its pins east"
   }
   foreach {other other_box} $macro_boxes {

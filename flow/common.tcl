@@ -2,12 +2,17 @@ source flow/platform.tcl
 
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
-set partition_dir [file dirname $out_dir]/sdm_partition
+# the configuration's level names; the 8-lane levels unless the make variable CONFIG says otherwise
+set partition_name [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
+set top_name [expr {[info exists ::env(TOP)] ? $::env(TOP) : "frombork_sdm"}]
+set partition_dir [file dirname $out_dir]/$partition_name
+# both configurations share each level's constraints
+set constraint_name [expr {$design eq $partition_name ? "sdm_partition" : "frombork_sdm"}]
 
 # with several corners, each library is read for its own corner; the memories' typical view
 # serves every corner
 proc read_views {{corners SS}} {
-  global tech_lef cell_lefs macro_lefs place_vts design partition_dir
+  global tech_lef cell_lefs macro_lefs place_vts design partition_dir partition_name
 
   # the kit's libraries put timing groups on some output pins
   suppress_message STA 1212
@@ -15,8 +20,8 @@ proc read_views {{corners SS}} {
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  if {$design ne "sdm_partition"} {
-    read_lef $partition_dir/sdm_partition.lef
+  if {$design ne $partition_name} {
+    read_lef $partition_dir/$partition_name.lef
   }
   set corner_flag {}
   if {[llength $corners] > 1} {
@@ -29,8 +34,8 @@ proc read_views {{corners SS}} {
     foreach lib [corner_libs $corner $place_vts] {
       read_liberty {*}$corner_flag $lib
     }
-    if {$design ne "sdm_partition"} {
-      read_liberty {*}$corner_flag $partition_dir/sdm_partition_$corner.lib
+    if {$design ne $partition_name} {
+      read_liberty {*}$corner_flag $partition_dir/${partition_name}_$corner.lib
     }
   }
 }
@@ -49,10 +54,10 @@ proc write_stage {stage} {
 # the implementation mode times functional, bist and shift paths together, with
 # scan_en and bist_mode free so that shift paths get hold repair
 proc read_constraints {{mode implementation}} {
-  global design
+  global constraint_name
   set ::env(SDC_MODE) $mode
-  read_sdc constraints/$design.sdc
-  read_sdc constraints/${design}_scan.sdc
+  read_sdc constraints/$constraint_name.sdc
+  read_sdc constraints/${constraint_name}_scan.sdc
 }
 
 # hold repair
@@ -60,12 +65,12 @@ proc read_constraints {{mode implementation}} {
 # since repair_design would take them for repeaters on long wires, which their drive can't serve
 # (56 on run 22's trial top, with slews up to 601 ps at ss against 320)
 proc repair_hold {args} {
-  global design hold_cells
-  if {$design ne "sdm_partition"} {
+  global design hold_cells partition_name
+  if {$design ne $partition_name} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
   repair_timing -hold {*}$args
-  if {$design ne "sdm_partition"} {
+  if {$design ne $partition_name} {
     set_dont_use [get_lib_cells $hold_cells]
   }
 }

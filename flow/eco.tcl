@@ -5,8 +5,8 @@ set_parasitics_model
 set_dont_use $dont_use_place
 
 set block [ord::get_db_block]
-set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
-set clock_layers [expr {$design eq "sdm_partition" ? "M2-M6" : "M5-M7"}]
+set top_layer [expr {$design eq $partition_name ? "M6" : "M7"}]
+set clock_layers [expr {$design eq $partition_name ? "M2-M6" : "M5-M7"}]
 set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 # parasitics of the routed wires at both corners, from the routing stage's spef
@@ -54,7 +54,7 @@ global_route -start_incremental
 # without a margin, repair_design's own wire model also passes spine nets that the spef puts
 # over the limit, and leaves them
 unset_case_analysis [get_ports test_mode]
-if {$design eq "sdm_partition"} {
+if {$design eq $partition_name} {
   repair_design
 } else {
   repair_design -slew_margin 20
@@ -68,7 +68,7 @@ repair_timing -setup -skip_pin_swap
 # extraction read +2.3 ps after the reroute and sign-off's -0.5 ps on a path out of a partition
 # (run 24 trial), so the top repairs to 8 ps, as the tree and global route stages do, which 45
 # endpoints of that routed top needed
-if {$design eq "sdm_partition"} {
+if {$design eq $partition_name} {
   repair_hold -max_buffer_percent 10
 } else {
   repair_hold -hold_margin 8 -max_buffer_percent 10

@@ -24,6 +24,19 @@ set row_height 0.27
 set margin 1.08
 set core_height [expr {sqrt($core_area / 1.3)}]
 set core_height [expr {2 * $row_height * round($core_height / (2 * $row_height))}]
+
+# height from the top's row pitch
+# the top stacks the rows at 8.64 um times ceil((height + 4) / 8.64), so a height that would leave
+# a plain channel over 10 um between rows moves to the nearer height that leaves 10 um, or 4 um
+# under the pitch below, and the width follows from the area
+set pitch [expr {8.64 * ceil(($core_height + 2 * $margin + 4) / 8.64)}]
+set channel [expr {$pitch - $core_height - 2 * $margin}]
+if {$channel > 10.0} {
+  set raised [expr {2 * $row_height * ceil(($pitch - 10.0 - 2 * $margin) / (2 * $row_height))}]
+  set lowered [expr {2 * $row_height * floor(($pitch - 8.64 - 4 - 2 * $margin) / (2 * $row_height))}]
+  set core_height [expr {$raised - $core_height < $core_height - $lowered ? $raised : $lowered}]
+  puts [format "floorplan: a channel of %.2f um at the top, core height moved to %.3f um" $channel $core_height]
+}
 set die_width [expr {1.728 * round(($core_area / $core_height + 2 * $margin) / 1.728)}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \

@@ -12,8 +12,8 @@ set_dont_use $dont_use_place
 # the router keeps free; the top's clock wires run hundreds of um, and on m2 and m3 they put
 # the south band's registers 60 ps behind the spine's at ff, so they stay on m5 to m7 there,
 # as the tree was built for
-set top_layer [expr {$design eq "sdm_partition" ? "M6" : "M7"}]
-set clock_layers [expr {$design eq "sdm_partition" ? "M2-M6" : "M5-M7"}]
+set top_layer [expr {$design eq $partition_name ? "M6" : "M7"}]
+set clock_layers [expr {$design eq $partition_name ? "M2-M6" : "M5-M7"}]
 set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
@@ -33,7 +33,7 @@ global_route -start_incremental
 # the limit
 # test_mode's case analysis hides its die-wide net from repair, so it is lifted here and the net
 # gets its buffers before detailed routing rather than in the eco
-if {$design eq "sdm_partition"} {
+if {$design eq $partition_name} {
   repair_design
 } else {
   unset_case_analysis [get_ports test_mode]

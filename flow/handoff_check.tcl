@@ -2,6 +2,7 @@ source flow/platform.tcl
 
 # usage: DESIGN=frombork_sdm HANDOFF_DIR=build/handoff/frombork_sdm MODE=func sta -no_init -exit flow/handoff_check.tcl
 set design $::env(DESIGN)
+set partition_name [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
 set handoff_dir $::env(HANDOFF_DIR)
 set sdc $handoff_dir/${design}_$::env(MODE).sdc
 
@@ -41,8 +42,8 @@ suppress_msg 1212
 foreach lib [corner_libs SS $place_vts] {
   read_liberty $lib
 }
-if {$design ne "sdm_partition"} {
-  read_liberty $handoff_dir/../sdm_partition/sdm_partition_SS.lib
+if {$design ne $partition_name} {
+  read_liberty $handoff_dir/../$partition_name/${partition_name}_SS.lib
 }
 read_verilog $handoff_dir/$design.v
 link_design $design

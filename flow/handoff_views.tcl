@@ -26,18 +26,18 @@ foreach clock [all_clocks] {
   set arrivals {}
   foreach pin [all_registers -clock $name -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master ne "sdm_partition" && ![string match fake* $master]} {
+    if {$master ne $partition_name && ![string match fake* $master]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
   puts $latency_file [format "%s registers %d mean %.1f min %.1f max %.1f" $name [llength $arrivals] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-set partition_handle [open $partition_dir/sdm_partition_$corner.latency]
+set partition_handle [open $partition_dir/${partition_name}_$corner.latency]
 set partition_latency [string trim [read $partition_handle]]
 close $partition_handle
 set arrivals {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sdm_partition" *] -filter "name == core_clk"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition_name" *] -filter "name == core_clk"] {
   lappend arrivals [expr {[get_property $pin arrival_max_rise] + $partition_latency}]
 }
 puts $latency_file [format "core_clk partition_registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \

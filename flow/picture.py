@@ -49,7 +49,7 @@ standard_cells = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA"):
         continue
-    if cell.name == "sdm_partition":
+    if cell.name.startswith("sdm_partition"):
         partition_cells.append(cell.cell_index())
     elif re.match(r"fake(ram|regfile)", cell.name):
         macro_cells.append(cell.cell_index())

@@ -19,6 +19,10 @@ foreach lib [corner_libs $synth_corner {L R SL}] {
 
 # rtl
 set slang_args [list --top $design --threads $::env(YOSYS_THREADS) --best-effort-hierarchy]
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+  lappend slang_args -D $define
+}
+lappend slang_args -I rtl
 set black_boxes [expr {[info exists ::env(BLACK_BOXES)] ? $::env(BLACK_BOXES) : ""}]
 foreach module $black_boxes {
   lappend slang_args --blackboxed-module $module

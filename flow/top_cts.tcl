@@ -140,7 +140,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 foreach corner {SS FF} {
-  set latency_file [open $partition_dir/sdm_partition_$corner.latency]
+  set latency_file [open $partition_dir/${partition_name}_$corner.latency]
   dict set partition_insertion $corner [string trim [read $latency_file]]
   close $latency_file
 }
@@ -162,11 +162,11 @@ proc mean {values} {
 }
 
 proc clock_skew {} {
-  global partition_pins partition_insertion
+  global partition_pins partition_insertion partition_name
   report_worst_slack -max > /dev/null
   set spine {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sdm_partition"} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $partition_name} {
       dict for {corner time} [late_arrival $pin] {
         dict lappend spine $corner $time
       }

@@ -39,6 +39,9 @@ set spine 40.0
 set rows 4
 set row_pitch [expr {8.64 * ceil(($partition_height + 4) / 8.64)}]
 set channel [expr {$row_pitch - $partition_height}]
+if {$channel > 10.0} {
+  error [format "floorplan: a plain channel of %.2f um between the rows, over 10 um; the partition's height must follow the row pitch" $channel]
+}
 set die_width [expr {1.728 * ceil((2 * $margin + 2 * $partition_width + $spine) / 1.728)}]
 set core_width [expr {$die_width - 2 * $margin}]
 set band_height [expr {max(15.0, 0.5 * $cell_area / 0.5 / $core_width)}]

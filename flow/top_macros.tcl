@@ -14,7 +14,7 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 # about the y axis in the east column when odd, so that every partition's pins face the spine
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sdm_partition"} {
+  if {[[$inst getMaster] getName] eq $partition_name} {
     regexp {(\d+)$} [$inst getName] -> index
     dict set partitions $index $inst
   }

@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions, joined at their m6 supply pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells sdm_partition -halo {1 1 1 1}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_name -halo {1 1 1 1}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

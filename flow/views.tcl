@@ -10,12 +10,12 @@ set ::clock_tree_built 1
 read_constraints func
 read_spef $out_dir/final.spef
 
-write_timing_model -library_name sdm_partition_$corner $out_dir/sdm_partition_$corner.lib
+write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 
 # input slew limit
 # the model has no max_transition, so the top's repair and checks would not see the slew at the
 # partition's inputs; they get the 320 ps of the kit's cells
-set lib_file [open $out_dir/sdm_partition_$corner.lib]
+set lib_file [open $out_dir/${design}_$corner.lib]
 set lib_text [read $lib_file]
 close $lib_file
 if {![regexp {time_unit\s*:\s*"1ps"} $lib_text]} {
@@ -30,7 +30,7 @@ foreach line [split $lib_text \n] {
     lappend limited "${indent}max_transition : 320.0000;"
   }
 }
-set lib_file [open $out_dir/sdm_partition_$corner.lib w]
+set lib_file [open $out_dir/${design}_$corner.lib w]
 puts -nonewline $lib_file [join $limited \n]
 close $lib_file
 
@@ -43,7 +43,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
 }
-set latency_file [open $out_dir/sdm_partition_$corner.latency w]
+set latency_file [open $out_dir/${design}_$corner.latency w]
 puts $latency_file [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $latency_file
 puts [format "views: %d registers at %.1f ps on average at %s" [llength $arrivals] \
@@ -52,7 +52,7 @@ if {$corner eq "SS"} {
 
   # abstract
   # the m6 bands stay open in the abstract, since no wire or strap of the partition lies in them
-  write_abstract_lef -bloat_occupied_layers $out_dir/sdm_partition_blocked.lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/${design}_blocked.lef
   set bands {}
   foreach obstruction [[ord::get_db_block] getObstructions] {
     set box [$obstruction getBBox]
@@ -61,8 +61,8 @@ if {$corner eq "SS"} {
     }
   }
   set bands [lsort -real -index 0 $bands]
-  set lef_in [open $out_dir/sdm_partition_blocked.lef]
-  set lef_out [open $out_dir/sdm_partition.lef w]
+  set lef_in [open $out_dir/${design}_blocked.lef]
+  set lef_out [open $out_dir/$design.lef w]
   set layer ""
   set obstructions 0
   set pin ""

@@ -1,4 +1,6 @@
-module frombork_sdm
+`include "sdm_config.svh"
+
+module `SDM_TOP
   import sdm_pkg::*;
 (
   input  logic core_clk,
@@ -377,7 +379,7 @@ module frombork_sdm
   end
 
   // partitions
-  sdm_partition u_part0 (
+  `SDM_PARTITION u_part0 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[0]),
     .sym_data(part_sym_data[0]),
@@ -405,7 +407,7 @@ module frombork_sdm
     .scan_out(scan_out[0 +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part1 (
+  `SDM_PARTITION u_part1 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[0]),
     .sym_data(part_sym_data[1]),
@@ -433,7 +435,7 @@ module frombork_sdm
     .scan_out(scan_out[1*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part2 (
+  `SDM_PARTITION u_part2 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[1]),
     .sym_data(part_sym_data[2]),
@@ -461,7 +463,7 @@ module frombork_sdm
     .scan_out(scan_out[2*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part3 (
+  `SDM_PARTITION u_part3 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[1]),
     .sym_data(part_sym_data[3]),
@@ -489,7 +491,7 @@ module frombork_sdm
     .scan_out(scan_out[3*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part4 (
+  `SDM_PARTITION u_part4 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[2]),
     .sym_data(part_sym_data[4]),
@@ -517,7 +519,7 @@ module frombork_sdm
     .scan_out(scan_out[4*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part5 (
+  `SDM_PARTITION u_part5 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[2]),
     .sym_data(part_sym_data[5]),
@@ -545,7 +547,7 @@ module frombork_sdm
     .scan_out(scan_out[5*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part6 (
+  `SDM_PARTITION u_part6 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[3]),
     .sym_data(part_sym_data[6]),
@@ -573,7 +575,7 @@ module frombork_sdm
     .scan_out(scan_out[6*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
-  sdm_partition u_part7 (
+  `SDM_PARTITION u_part7 (
     .core_clk(core_clk),
     .core_rst_n(row_reset_n[3]),
     .sym_data(part_sym_data[7]),

@@ -1,4 +1,6 @@
-module sdm_partition
+`include "sdm_config.svh"
+
+module `SDM_PARTITION
   import sdm_pkg::*;
 (
   input  logic core_clk,

@@ -1,7 +1,9 @@
+`include "sdm_config.svh"
+
 package sdm_pkg;
 
   // size
-  localparam int LANES = 1;
+  localparam int LANES = `SDM_LANES;
   localparam int PARTITIONS = 8;
   localparam int TOTAL_LANES = LANES * PARTITIONS;
   localparam int MEMORIES_PER_PARTITION = 4 + LANES;

@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeregfile_128x64 = 5.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "mbist"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.025]
+
