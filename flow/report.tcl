@@ -37,3 +37,28 @@ close $summary
 puts [exec cat $out_dir/place_summary.rpt]
 
 write_def $out_dir/place.def
+
+# shared configuration registers
+# the configuration stage feeds every lane of the partition, so its worst path into each unit of
+# each lane shows whether the lanes need copies of their own
+set groups {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  if {[string match u_config_stage.* $name]} {
+    dict lappend groups config $register
+  } elseif {[regexp {^g_lane\[(\d+)\]\.u_lane\.(?:g_\w+(?:\[\d+\])?\.)*(u_\w+)\.} $name -> lane unit]} {
+    dict lappend groups "lane $lane $unit" $register
+  }
+}
+set report [open $out_dir/place_config_paths.rpt w]
+dict for {key registers} $groups {
+  if {$key eq "config"} {
+    continue
+  }
+  set path [lindex [find_timing_paths -from [dict get $groups config] -to $registers -path_delay max] 0]
+  if {$path ne ""} {
+    puts $report [format "%-28s %7.1f ps from %s" $key [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+}
+close $report
+puts [exec cat $out_dir/place_config_paths.rpt]

@@ -277,7 +277,9 @@ module sdm_lane
 
   // recursion control: recursion k warms up in slots of parity k, so it enters the backward
   // recursion of the next slot with the warm-up state
-  always_ff @(posedge clk) begin
+  // kept, because flat synthesis would share one lane's copy with the other lane, whose combiner
+  // lies about 60 um away
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity_step <= 1'b0;
       parity_combiner <= 1'b0;
