@@ -279,19 +279,32 @@ check-targets: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
 	cd $(CURDIR) && DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  -log $(TOP_DIR)/check_targets.log flow/check_targets.tcl
 
-# the test command of the README: model, vectors, sign-off of function at both levels, the
-# partition's flow through global placement, early sign-off of both levels and the four-state run
-# only the early runs wait for a build, so the steps run side by side; the top's function run,
-# whose mutants take longest, starts first and keeps the most cores
+# the test command of the README: model, vectors, sign-off of function at every level of both
+# configurations, each partition's flow through global placement, early sign-off of every level and
+# the four-state runs
+# only the early runs wait for a build, so the steps run side by side; the tops' function runs, whose
+# mutants take longest, start first and keep the most cores
 SIGNOFF_CORES ?= 8
-TEST_JOBS ?= 3
 TEST_CORES ?= 3
-TEST_STEPS := test-function-top test-function-partition test-model test-early-partition test-early-top test-fourstate
+TEST_TOP_CORES_8LANE ?= 4
+TEST_TOP_CORES_16LANE ?= 6
+TEST_PARTITION_CORES ?= 2
+TEST_JOBS ?= 6
+CONFIG_STEPS := function-top function-partition early-partition early-top fourstate
+TEST_STEPS := $(CONFIG_STEPS:%=test-16lane-%) $(CONFIG_STEPS:%=test-8lane-%) test-model
 
-.PHONY: $(TEST_STEPS)
+.PHONY: $(TEST_STEPS) $(addprefix test-,$(CONFIG_STEPS))
 
 test:
-	$(MAKE) --jobs=$(TEST_JOBS) --keep-going --output-sync=target --no-print-directory THREADS=$(TEST_CORES) YOSYS_THREADS=$(TEST_CORES) $(TEST_STEPS)
+	$(MAKE) --jobs=$(TEST_JOBS) --keep-going --output-sync=target --no-print-directory $(TEST_STEPS)
+
+$(CONFIG_STEPS:%=test-8lane-%): test-8lane-%:
+	$(MAKE) --no-print-directory CONFIG=8lane THREADS=$(TEST_CORES) YOSYS_THREADS=$(TEST_CORES) \
+	  SIGNOFF_CORES=$(TEST_TOP_CORES_8LANE) TEST_CORES=$(TEST_PARTITION_CORES) test-$*
+
+$(CONFIG_STEPS:%=test-16lane-%): test-16lane-%:
+	$(MAKE) --no-print-directory CONFIG=16lane THREADS=$(TEST_CORES) YOSYS_THREADS=$(TEST_CORES) \
+	  SIGNOFF_CORES=$(TEST_TOP_CORES_16LANE) TEST_CORES=$(TEST_PARTITION_CORES) test-$*
 
 test-model:
 	python3 -m unittest discover -s model
@@ -330,11 +343,15 @@ SIGNOFF_GROUPS := signoff-partition signoff-top signoff-flat
 
 .PHONY: $(SIGNOFF_GROUPS)
 
+# a group that cannot build leaves no verdicts, so an earlier run's verdicts go first
+VERDICT_SUFFIX := $(TOP:frombork_sdm%=%)
+
 signoff:
+	rm -f $(foreach group,partition top flat verdict,$(BUILD)/signoff/verdicts-$(group)$(VERDICT_SUFFIX).txt)
 	$(MAKE) --jobs=3 --keep-going $(SIGNOFF_GROUPS); \
 	BUILD=$(BUILD) flow/signoff.sh verdict
 
-signoff-partition: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_VIEWS)
+signoff-partition: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_VIEWS) | $(LIB_COPIES)
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) RECORD=$(RECORD) flow/signoff.sh partition
 
 # the top's check of its levels reads the partition's finished run

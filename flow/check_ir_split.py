@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
@@ -66,13 +67,15 @@ def cell(value, width, places):
 
 
 def main():
+    partition = os.environ.get("PARTITION") or "sdm_partition"
+    top = os.environ.get("TOP") or "frombork_sdm"
     parser = argparse.ArgumentParser()
-    parser.add_argument("partition", type=Path, nargs="?", default=Path("build/signoff/sdm_partition"))
-    parser.add_argument("top", type=Path, nargs="?", default=Path("build/signoff/frombork_sdm"))
+    parser.add_argument("partition", type=Path, nargs="?", default=Path(f"build/signoff/{partition}"))
+    parser.add_argument("top", type=Path, nargs="?", default=Path(f"build/signoff/{top}"))
     arguments = parser.parse_args()
 
     failures = []
-    levels = {"sdm_partition": arguments.partition, "frombork_sdm": arguments.top}
+    levels = {partition: arguments.partition, top: arguments.top}
     shares = {level: level_share(level, failures) for level in levels}
     drops = {level: level_drops(folder, level, failures) for level, folder in levels.items()}
 
@@ -80,15 +83,16 @@ def main():
     if None not in shares.values() and sum(shares.values()) > LIMIT_PCT + 1e-9:
         failures.append(f"the shares add to {sum(shares.values()):.2f} %, over {LIMIT_PCT:.1f} %")
 
+    width = max(15, max(len(level) for level in levels) + 2)
     for level, folder in levels.items():
         print(f"ir split: {level:<13} {folder}")
-    print(f"ir split: {'rail':<8}" + "".join(f"{level:<15}" for level in levels) + f"{'sum':<10}limit")
-    print(f"ir split: {'share':<8}" + "".join(cell(shares[level], 15, 2) for level in levels)
+    print(f"ir split: {'rail':<8}" + "".join(f"{level:<{width}}" for level in levels) + f"{'sum':<10}limit")
+    print(f"ir split: {'share':<8}" + "".join(cell(shares[level], width, 2) for level in levels)
           + cell(sum(shares.values()) if None not in shares.values() else None, 10, 2) + f"{LIMIT_PCT:.2f}")
     for rail in RAILS:
         figures = [drops[level][rail] for level in levels]
         total = None if None in figures else sum(figures)
-        print(f"ir split: {rail:<8}" + "".join(cell(figure, 15, 4) for figure in figures)
+        print(f"ir split: {rail:<8}" + "".join(cell(figure, width, 4) for figure in figures)
               + cell(total, 10, 4) + f"{LIMIT_PCT:.2f}")
         for level, figure in zip(levels, figures):
             if figure is not None and shares[level] is not None and figure > shares[level]:

@@ -1,5 +1,7 @@
-set partition_path [expr {[info exists ::env(PARTITION_DATABASE)] ? $::env(PARTITION_DATABASE) : "build/sdm_partition/final.odb"}]
-set top_path [expr {[info exists ::env(TOP_DATABASE)] ? $::env(TOP_DATABASE) : "build/frombork_sdm/final.odb"}]
+set partition_level [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
+set top_level [expr {[info exists ::env(TOP)] ? $::env(TOP) : "frombork_sdm"}]
+set partition_path [expr {[info exists ::env(PARTITION_DATABASE)] ? $::env(PARTITION_DATABASE) : "build/$partition_level/final.odb"}]
+set top_path [expr {[info exists ::env(TOP_DATABASE)] ? $::env(TOP_DATABASE) : "build/$top_level/final.odb"}]
 set max_pairs 64
 set max_flops 1200
 set failures {}

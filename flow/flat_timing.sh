@@ -1,12 +1,14 @@
 #!/bin/bash
 set -u
 
-out_dir=${FLAT_TIMING_OUT_DIR:-build/flat}
+partition=${PARTITION:-sdm_partition}
+top=${TOP:-frombork_sdm}
+out_dir=${FLAT_TIMING_OUT_DIR:-build/flat${top#frombork_sdm}}
 modes=${FLAT_TIMING_MODES:-func mbist shift}
 corners=${FLAT_TIMING_CORNERS:-SS FF TT}
 jobs=${FLAT_TIMING_JOBS:-4}
 sta=${STA:-sta}
-export FLAT_TIMING_OUT_DIR=$out_dir STA=$sta
+export FLAT_TIMING_OUT_DIR=$out_dir STA=$sta PARTITION=$partition TOP=$top
 
 mkdir -p "$out_dir"
 rm -f "$out_dir"/*.row "$out_dir"/*.status "$out_dir"/flat_timing_summary.txt
@@ -30,7 +32,7 @@ done | xargs -P "$jobs" -n 2 bash -c '
 summary=$out_dir/flat_timing_summary.txt
 failed=0
 {
-  echo "flat timing of frombork_sdm with eight sdm_partition copies, slack in ps"
+  echo "flat timing of $top with eight $partition copies, slack in ps"
   echo "slack is the worst slack (WNS is its negative part); into and out_of are the worst paths across a partition edge"
   echo
   printf "%-6s %-6s %12s %12s %12s %12s %12s %12s %10s %12s %12s %12s %12s\n" mode corner \

@@ -160,11 +160,13 @@ proc join_part {block} {
 set start_time [clock seconds]
 set mode [setting FLAT_TIMING_MODE func]
 set corner [setting FLAT_TIMING_CORNER SS]
-set out_dir [setting FLAT_TIMING_OUT_DIR build/flat]
-set partition_netlist [setting FLAT_TIMING_PARTITION_NETLIST build/sdm_partition/final.v]
-set partition_spef [setting FLAT_TIMING_PARTITION_SPEF build/sdm_partition/final.spef]
-set top_netlist [setting FLAT_TIMING_TOP_NETLIST build/frombork_sdm/final.v]
-set top_spef [setting FLAT_TIMING_TOP_SPEF build/frombork_sdm/final.spef]
+set partition_name [setting PARTITION sdm_partition]
+set top_name [setting TOP frombork_sdm]
+set out_dir [setting FLAT_TIMING_OUT_DIR build/flat[string range $top_name [string length frombork_sdm] end]]
+set partition_netlist [setting FLAT_TIMING_PARTITION_NETLIST build/$partition_name/final.v]
+set partition_spef [setting FLAT_TIMING_PARTITION_SPEF build/$partition_name/final.spef]
+set top_netlist [setting FLAT_TIMING_TOP_NETLIST build/$top_name/final.v]
+set top_spef [setting FLAT_TIMING_TOP_SPEF build/$top_name/final.spef]
 set no_top_spef [setting FLAT_TIMING_NO_TOP_SPEF 0]
 set ideal_clocks [setting FLAT_TIMING_IDEAL_CLOCKS 0]
 set strict [setting FLAT_TIMING_STRICT 0]
@@ -206,7 +208,7 @@ puts "libraries read ([elapsed])"
 suppress_msg 198
 read_verilog $top_netlist
 read_verilog $partition_netlist
-link_design frombork_sdm
+link_design $top_name
 
 # unresolved cells
 # the copies share one module, so the top and one copy hold every master
@@ -241,7 +243,7 @@ if {[dict size $unresolved]} {
 
 # partition copies
 set partitions {}
-foreach inst [get_cells -filter "ref_name == sdm_partition" *] {
+foreach inst [get_cells -filter "ref_name == $partition_name" *] {
   lappend partitions [get_full_name $inst]
 }
 set partitions [lsort -dictionary $partitions]
@@ -283,7 +285,7 @@ if {!$no_top_spef} {
     }
   }
   set stream [open $edge_spef w]
-  puts $stream "*SPEF \"ieee 1481-1999\"\n*DESIGN \"frombork_sdm\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing.tcl\"\n*VERSION \"\""
+  puts $stream "*SPEF \"ieee 1481-1999\"\n*DESIGN \"$top_name\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing.tcl\"\n*VERSION \"\""
   puts $stream "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
   puts $stream "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
   set joined_count 0

@@ -80,3 +80,18 @@ build = "${PYTHON_EXE:-python3} tests/faults/strap_into_band.py"
 command = "${PYTHON_EXE:-python3} flow/check_bands.py build/sdm_partition/final.def build/sdm_partition/final.gds"
 says = "blocked"
 needs = ["build/sdm_partition/final.def", "build/sdm_partition/final.gds"]
+
+# the fast view against the partition, at the corner that the faults change
+[[fault]]
+name = "view_output_arc_late"
+build = "${PYTHON_EXE:-python3} tests/faults/shift_view_arc.py output"
+command = "CORNER=FF sta -no_init -no_splash -exit flow/probe_views.tcl"
+says = "below the top's derate"
+needs = ["build/sdm_partition/final.v", "build/sdm_partition/final.spef", "build/sdm_partition/sdm_partition_FF.lib", "build/lib/*_FF_*"]
+
+[[fault]]
+name = "view_hold_arc_short"
+build = "${PYTHON_EXE:-python3} tests/faults/shift_view_arc.py hold"
+command = "CORNER=FF sta -no_init -no_splash -exit flow/probe_views.tcl"
+says = "hold arc of"
+needs = ["build/sdm_partition/final.v", "build/sdm_partition/final.spef", "build/sdm_partition/sdm_partition_FF.lib", "build/lib/*_FF_*"]

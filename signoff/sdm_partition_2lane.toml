@@ -62,21 +62,36 @@ reason = "the scan flops are swapped in after synthesis and stitched after place
 # own checks, each planted with a fault in the copy's routed partition
 [[fault]]
 name = "bank_turned"
-build = "openroad -no_init -exit -threads 1 tests/faults/turn_bank.tcl"
-command = "DESIGN=sdm_partition OUT_DIR=build/sdm_partition CHECK_STAGE=final openroad -no_init -exit -threads 1 flow/check_targets.tcl"
+build = "PARTITION=sdm_partition_2lane openroad -no_init -exit -threads 1 tests/faults/turn_bank.tcl"
+command = "PARTITION=sdm_partition_2lane TOP=frombork_sdm_16lane DESIGN=sdm_partition_2lane OUT_DIR=build/sdm_partition_2lane CHECK_STAGE=final openroad -no_init -exit -threads 1 flow/check_targets.tcl"
 says = "is R0, not MY"
 needs = ["build/sdm_partition_2lane/final.odb", "build/lib/*_SS_*"]
 
 [[fault]]
 name = "sram_address_delayed"
-build = "openroad -no_init -exit -threads 1 tests/faults/sram_delay_chain.tcl"
-command = "DESIGN=sdm_partition OUT_DIR=build/sdm_partition DATABASE=build/sdm_partition_2lane/final.odb SPEF=build/sdm_partition_2lane/final.spef openroad -no_init -exit -threads 1 flow/check_sram_slack.tcl"
+build = "PARTITION=sdm_partition_2lane openroad -no_init -exit -threads 1 tests/faults/sram_delay_chain.tcl"
+command = "PARTITION=sdm_partition_2lane TOP=frombork_sdm_16lane DESIGN=sdm_partition_2lane OUT_DIR=build/sdm_partition_2lane DATABASE=build/sdm_partition_2lane/final.odb SPEF=build/sdm_partition_2lane/final.spef openroad -no_init -exit -threads 1 flow/check_sram_slack.tcl"
 says = "misses 63 ps"
 needs = ["build/sdm_partition_2lane/final.odb", "build/sdm_partition_2lane/final.spef", "build/lib/*_SS_*"]
 
 [[fault]]
 name = "strap_in_band"
-build = "${PYTHON_EXE:-python3} tests/faults/strap_into_band.py"
+build = "PARTITION=sdm_partition_2lane ${PYTHON_EXE:-python3} tests/faults/strap_into_band.py"
 command = "${PYTHON_EXE:-python3} flow/check_bands.py build/sdm_partition_2lane/final.def build/sdm_partition_2lane/final.gds"
 says = "blocked"
 needs = ["build/sdm_partition_2lane/final.def", "build/sdm_partition_2lane/final.gds"]
+
+# the fast view against the partition, at the corner that the faults change
+[[fault]]
+name = "view_output_arc_late"
+build = "PARTITION=sdm_partition_2lane ${PYTHON_EXE:-python3} tests/faults/shift_view_arc.py output"
+command = "PARTITION=sdm_partition_2lane CORNER=FF sta -no_init -no_splash -exit flow/probe_views.tcl"
+says = "below the top's derate"
+needs = ["build/sdm_partition_2lane/final.v", "build/sdm_partition_2lane/final.spef", "build/sdm_partition_2lane/sdm_partition_2lane_FF.lib", "build/lib/*_FF_*"]
+
+[[fault]]
+name = "view_hold_arc_short"
+build = "PARTITION=sdm_partition_2lane ${PYTHON_EXE:-python3} tests/faults/shift_view_arc.py hold"
+command = "PARTITION=sdm_partition_2lane CORNER=FF sta -no_init -no_splash -exit flow/probe_views.tcl"
+says = "hold arc of"
+needs = ["build/sdm_partition_2lane/final.v", "build/sdm_partition_2lane/final.spef", "build/sdm_partition_2lane/sdm_partition_2lane_FF.lib", "build/lib/*_FF_*"]

@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "sdm_config.svh"
 
 module frombork_sdm_bist_tb;
   import sdm_pkg::*;
@@ -9,7 +10,7 @@ module frombork_sdm_bist_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES = 8;
   localparam int BIST_LIMIT_CYCLES = 4000;
-  localparam int RUNS = 4;
+  localparam int RUNS = 5;
 
   // registers
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -55,7 +56,7 @@ module frombork_sdm_bist_tb;
   logic [63:0] scan_out;
 
   // the register file is the only slave, so HREADY is its own HREADYOUT
-  frombork_sdm dut (
+  `SDM_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .sym_data(sym_data),
@@ -264,10 +265,21 @@ module frombork_sdm_bist_tb;
     int mode_start;
     int largest;
 
+    // at two lanes each faulty run holds a bank and a metric memory of different partitions, and the runs
+    // reach lane 1's metric memories and the last fail bit
     runs[0] = '{memories: '0, address: 0, bit_index: 0, kind: sdm_fault_pkg::FAULT_INVERT};
-    runs[1] = '{memories: memory_set(2, 33), address: 69, bit_index: 17, kind: sdm_fault_pkg::FAULT_STUCK_1};
-    runs[2] = '{memories: memory_set(9, 20, 39), address: 127, bit_index: 63, kind: sdm_fault_pkg::FAULT_INVERT};
-    runs[3] = '{memories: memory_set(4, 27), address: 0, bit_index: 0, kind: sdm_fault_pkg::FAULT_STUCK_0};
+    if (LANES == 1) begin
+      runs[1] = '{memories: memory_set(2, 33), address: 69, bit_index: 17, kind: sdm_fault_pkg::FAULT_STUCK_1};
+      runs[2] = '{memories: memory_set(9, 20, 39), address: 127, bit_index: 63, kind: sdm_fault_pkg::FAULT_INVERT};
+      runs[3] = '{memories: memory_set(4, 27), address: 0, bit_index: 0, kind: sdm_fault_pkg::FAULT_STUCK_0};
+    end else begin
+      runs[1] = '{memories: memory_set(2, 47), address: 69, bit_index: 17, kind: sdm_fault_pkg::FAULT_STUCK_1};
+      runs[2] = '{memories: memory_set(11, 20, 39), address: 127, bit_index: 63, kind: sdm_fault_pkg::FAULT_INVERT};
+      runs[3] = '{memories: memory_set(4, 33), address: 0, bit_index: 0, kind: sdm_fault_pkg::FAULT_STUCK_0};
+    end
+
+    // every memory faulty, so that each fail bit is seen to set in one march
+    runs[4] = '{memories: (64'd1 << MEMORIES) - 64'd1, address: 5, bit_index: 40, kind: sdm_fault_pkg::FAULT_INVERT};
 
     // a fault in one more memory in run 1 that the run does not expect, to see the check fail
     if (!$value$plusargs("extra_fault=%d", extra_fault)) extra_fault = -1;

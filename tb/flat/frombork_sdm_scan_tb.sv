@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
+`include "sdm_config.svh"
 
 module frombork_sdm_scan_tb;
+  import sdm_pkg::*;
 
   localparam int CHAINS = 64;
   localparam int LONGEST = 2048;
@@ -13,13 +15,13 @@ module frombork_sdm_scan_tb;
   logic hclk = 1'b0;
   logic core_rst_n = 1'b1;
   logic hresetn = 1'b1;
-  logic [223:0] sym_data = '0;
-  logic [7:0] sym_valid = '0;
-  logic [7:0] sym_start = '0;
-  logic [479:0] llr_data;
-  logic [7:0] llr_valid;
-  logic [7:0] llr_start;
-  logic [63:0] llr_window;
+  logic [TOTAL_LANES*SYMBOL_WIDTH-1:0] sym_data = '0;
+  logic [TOTAL_LANES-1:0] sym_valid = '0;
+  logic [TOTAL_LANES-1:0] sym_start = '0;
+  logic [TOTAL_LANES*LLR_WORD_WIDTH-1:0] llr_data;
+  logic [TOTAL_LANES-1:0] llr_valid;
+  logic [TOTAL_LANES-1:0] llr_start;
+  logic [TOTAL_LANES*WINDOW_INDEX_WIDTH-1:0] llr_window;
   logic ahb_sel = 1'b0;
   logic [11:0] ahb_addr = '0;
   logic [1:0] ahb_trans = '0;
@@ -36,7 +38,7 @@ module frombork_sdm_scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  frombork_sdm dut (
+  `SDM_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .sym_data(sym_data),

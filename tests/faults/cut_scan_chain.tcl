@@ -1,10 +1,12 @@
 # deliberate test fault: the partition's scan chain cut at one flop, whose scan input is tied low
-# it writes over build/sdm_partition/final.odb, so it runs only in a throw-away copy whose build is no link
+# it writes over build/PARTITION/final.odb (sdm_partition when unset), so it runs only in a throw-away copy
+# whose build is no link
 if {[file type build] eq "link"} {
   error "build is a link to the real build; run this only in a copy"
 }
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
 set db [odb::dbDatabase_create]
-odb::read_db $db build/sdm_partition/final.odb
+odb::read_db $db build/$partition/final.odb
 set block [[$db getChip] getBlock]
 
 set flops {}
@@ -24,4 +26,4 @@ set scan_input [$flop findITerm SI]
 $scan_input disconnect
 $scan_input connect $low
 puts "scan input of [$flop getName] tied low"
-odb::write_db $db build/sdm_partition/final.odb
+odb::write_db $db build/$partition/final.odb

@@ -1,12 +1,14 @@
 # deliberate test fault: a chain of hold buffers in front of every address pin of one sample bank, as an overdone
 # hold repair would leave it, so that the paths into that sram lose far more than their margin
-# it writes over build/sdm_partition/final.odb, so it runs only in a throw-away copy whose build is no link
+# it writes over build/PARTITION/final.odb (sdm_partition when unset), so it runs only in a throw-away copy
+# whose build is no link
 if {[file type build] eq "link"} {
   error "build is a link to the real build; run this only in a copy"
 }
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
 set stages 8
 set db [odb::dbDatabase_create]
-odb::read_db $db build/sdm_partition/final.odb
+odb::read_db $db build/$partition/final.odb
 set block [[$db getChip] getBlock]
 set buffer [$db findMaster HB4xp67_ASAP7_75t_R]
 
@@ -39,4 +41,4 @@ foreach iterm [$bank getITerms] {
   incr count
 }
 puts "$stages hold buffers before each of $count address pins of [$bank getName]"
-odb::write_db $db build/sdm_partition/final.odb
+odb::write_db $db build/$partition/final.odb

@@ -1,3 +1,4 @@
+import os
 import pathlib
 import re
 import sys
@@ -5,11 +6,13 @@ import sys
 import klayout.db as db
 
 # deliberate test fault: the m6 power strap nearest to the first m6 band moved into the middle of that band
-# it writes over build/sdm_partition/final.gds, so it runs only in a throw-away copy whose build is no link
+# it writes over build/PARTITION/final.gds (sdm_partition when unset), so it runs only in a throw-away copy
+# whose build is no link
 if pathlib.Path("build").is_symlink():
     sys.exit("build is a link to the real build; run this only in a copy")
-def_file = "build/sdm_partition/final.def"
-gds_file = "build/sdm_partition/final.gds"
+partition = os.environ.get("PARTITION") or "sdm_partition"
+def_file = f"build/{partition}/final.def"
+gds_file = f"build/{partition}/final.gds"
 
 units = None
 band = None

@@ -1,11 +1,13 @@
 # deliberate test fault: logic cells of the partition swapped to their slvt twins until 40% of them are slvt
-# it writes over build/sdm_partition/final.odb, so it runs only in a throw-away copy whose build is no link
+# it writes over build/PARTITION/final.odb (sdm_partition when unset), so it runs only in a throw-away copy
+# whose build is no link
 if {[file type build] eq "link"} {
   error "build is a link to the real build; run this only in a copy"
 }
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
 set share 0.40
 set db [odb::dbDatabase_create]
-odb::read_db $db build/sdm_partition/final.odb
+odb::read_db $db build/$partition/final.odb
 set block [[$db getChip] getBlock]
 
 set logic {}
@@ -35,4 +37,4 @@ foreach inst $logic {
   }
 }
 puts "$slvt of [llength $logic] logic cells are slvt"
-odb::write_db $db build/sdm_partition/final.odb
+odb::write_db $db build/$partition/final.odb

@@ -1,12 +1,15 @@
+import os
 import pathlib
 import re
 import sys
 
 # deliberate test fault: the routed partition netlist with the scan input of one flop tied low, which cuts its chain
-# it writes over build/sdm_partition/final.v, so it runs only in a throw-away copy whose build is no link
+# it writes over build/PARTITION/final.v (sdm_partition when unset), so it runs only in a throw-away copy
+# whose build is no link
 if pathlib.Path("build").is_symlink():
     sys.exit("build is a link to the real build; run this only in a copy")
-netlist = pathlib.Path("build/sdm_partition/final.v")
+partition = os.environ.get("PARTITION") or "sdm_partition"
+netlist = pathlib.Path(f"build/{partition}/final.v")
 lines = netlist.read_text().split("\n")
 
 flops = [number for number, line in enumerate(lines) if re.match(r"\s*SDFH\w+ ", line)]

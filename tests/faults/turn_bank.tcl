@@ -1,10 +1,12 @@
 # deliberate test fault: the first sample bank turned to R0 and moved 1.08 um off the west core edge
-# it writes over build/sdm_partition/final.odb, so it runs only in a throw-away copy whose build is no link
+# it writes over build/PARTITION/final.odb (sdm_partition when unset), so it runs only in a throw-away copy
+# whose build is no link
 if {[file type build] eq "link"} {
   error "build is a link to the real build; run this only in a copy"
 }
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "sdm_partition"}]
 set db [odb::dbDatabase_create]
-odb::read_db $db build/sdm_partition/final.odb
+odb::read_db $db build/$partition/final.odb
 set block [[$db getChip] getBlock]
 
 foreach inst [$block getInsts] {
@@ -18,4 +20,4 @@ foreach inst [$block getInsts] {
   puts "turned [$inst getName] to R0 and moved it east"
   break
 }
-odb::write_db $db build/sdm_partition/final.odb
+odb::write_db $db build/$partition/final.odb

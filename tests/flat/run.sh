@@ -2,11 +2,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-partition_netlist="${PARTITION_NETLIST:-build/sdm_partition/final.v}"
-top_netlist="${TOP_NETLIST:-build/frombork_sdm/final.v}"
-partition_chains="${PARTITION_CHAINS:-build/sdm_partition/scan_chains.rpt}"
-top_chains="${TOP_CHAINS:-build/frombork_sdm/scan_chains.rpt}"
-build="${FLAT_BUILD:-build/flat}"
+partition="${PARTITION:-sdm_partition}"
+top="${TOP:-frombork_sdm}"
+partition_netlist="${PARTITION_NETLIST:-build/$partition/final.v}"
+top_netlist="${TOP_NETLIST:-build/$top/final.v}"
+partition_chains="${PARTITION_CHAINS:-build/$partition/scan_chains.rpt}"
+top_chains="${TOP_CHAINS:-build/$top/scan_chains.rpt}"
+build="${FLAT_BUILD:-build/flat${top#frombork_sdm}}"
 threads="${FLAT_THREADS:-4}"
 benches="${FLAT_BENCHES:-scan bist}"
 lib_dir="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM"
@@ -23,6 +25,15 @@ for tool in verilator yosys awk; do
 done
 for file in "$partition_netlist" "$top_netlist"; do
   [ -s "$file" ] || fail "missing netlist: $file"
+done
+grep -q "^module $top " "$top_netlist" || fail "$top_netlist holds no module $top"
+grep -q "^module $partition " "$partition_netlist" || fail "$partition_netlist holds no module $partition"
+
+# the configuration's defines, as the rtl was built with them; the benches take the top's name
+# and the lane count from rtl/sdm_config.svh
+defines=()
+for define in ${RTL_DEFINES:-}; do
+  defines+=("-D$define")
 done
 mkdir -p "$build/scan" "$build/bist"
 
@@ -105,7 +116,7 @@ verilate() {
   local directory="$2"
   rm -rf "$directory/obj"
   timeout 3600 verilator --binary --timing -j "$threads" --timescale 1ns/1ps --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$bench" -Mdir "$directory/obj" -o "$bench" "${sources[@]}" "tb/flat/$bench.sv" \
+    -Irtl "${defines[@]}" --top-module "$bench" -Mdir "$directory/obj" -o "$bench" "${sources[@]}" "tb/flat/$bench.sv" \
     > "$directory/verilate.log" 2>&1
 }
 
