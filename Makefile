@@ -447,3 +447,19 @@ handoff: $(call handoff_files,$(PARTITION)) $(call handoff_files,$(TOP))
 
 clean:
 	rm -rf $(PARTITION_DIR) $(BUILD)/$(TOP)
+
+# power of both levels at SS and TT, split into the partitions' cells, the memories and the spine,
+# from power-only runs of the sign-off command on the final databases with the workload's activity
+POWER_CORNERS := SS TT
+POWER_CORES ?= 3
+
+.PHONY: power
+power: $(PARTITION_DIR)/final.gds $(TOP_DIR)/final.gds $(PARTITION_VIEWS)
+	for corner in $(POWER_CORNERS); do \
+	  signoff run signoff/power/partition.toml -D partition=$(PARTITION) -D corner=$$corner -j $(POWER_CORES) --only power \
+	    --out $(BUILD)/signoff/$(PARTITION)_power_$$corner > /dev/null || exit 1; \
+	  signoff run signoff/power/top.toml -D top=$(TOP) -D partition=$(PARTITION) -D corner=$$corner -j $(POWER_CORES) --only power \
+	    --out $(BUILD)/signoff/$(TOP)_power_$$corner > /dev/null || exit 1; \
+	  python3 flow/power_split.py $(BUILD)/signoff/$(PARTITION)_power_$$corner/report.json \
+	    $(BUILD)/signoff/$(TOP)_power_$$corner/report.json $$corner || exit 1; \
+	done

@@ -5,7 +5,7 @@ Frombork-SDM is delivered to the chip as one hard macro, ``frombork_sdm``, which
 partition ``sdm_partition`` around its spine. The ports and registers are described in the Frombork-SDM interface
 description, and the function and timing behind them in the Frombork-SDM specification.
 
-Each figure names the run that made it. Run 17 is the last ``make signoff`` from a clean checkout (commit 6c9aadc),
+Each figure names the run that made it. Run 26 is the last ``make signoff`` from a clean checkout (commit 9c9a7f2),
 earlier runs are named where a figure comes from them.
 
 Views
@@ -143,9 +143,41 @@ feed assumed by the top's IR analysis          every M9 strap of each rail along
 static IR drop at the top, VDD and VSS         0.57% and 0.47% (run 26), at SS with each partition at its own
                                                run's 42.4 mW
 static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 20)
-power at the workload, SS                      348.7 mW, 339.2 mW of it in the partitions (run 26), with the
-                                               memories' power as estimated
 ============================================== ====================================================================
+
+Power
+-----
+
+The power is that of the sign-off's analysis: the final netlist of each level with its extracted parasitics, and the
+activity of every pin from a simulation of the testbench's workload run (``+test=workload``) on that netlist. The
+workload sends a valid symbol on every lane in every cycle for 13 windows (1,664 symbols a lane), with block starts,
+and commits a second configuration for the windows from window 7 on. The activity is taken over the whole run, 2,572.5
+ns with ``core_clk`` at 1.25 ns and ``hclk`` at 2.51 ns, from the reset through the filling of the banks to the last
+LLRs, so ``sym_valid`` is high for 91% of it. The simulation has no cell delays, so glitch power is left out. A
+partition's figure is that of ``u_part0`` in this run, and each of the eight partitions counts at that figure.
+
+The memories have no power model of their own. Each counts with what its timing view gives at this activity (2.3 mW a
+bank and 4.4 mW a metric memory) plus the specification's estimate at full access, 3 mW a single-port and 5 mW a
+two-port memory, so every figure of the memories is an estimate. Their view is typical only and gives the same figure
+at both corners.
+
+=========================== ================ ================
+part                        SS, 0.63 V       TT, 0.7 V
+=========================== ================ ================
+a partition's cells         11.8 mW          14.1 mW
+a partition's 5 memories    30.6 mW          30.6 mW
+a partition                 42.4 mW          44.6 mW
+the 8 partitions' cells     94.6 mW          112.5 mW
+the 40 memories             244.6 mW         244.6 mW
+the spine's cells           9.5 mW           11.6 mW
+total                       348.7 mW         368.7 mW
+=========================== ================ ================
+
+The SS figures are those of run 26's sign-off, whose power check runs at SS. The TT figures come from the same
+analysis, run alone at TT on run 26's databases with the configurations in ``signoff/power/``, first on the partition
+and then on the top. The top's run at TT counts the partitions with nothing, because it takes a hardened block's power
+only from a passing run of that block, so the total adds the partition's own TT figure eight times to the spine's. Run
+at SS, the same configurations give run 26's 42.4 mW for the partition and 9.5 mW for the spine.
 
 Clocks
 ------

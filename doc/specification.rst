@@ -583,3 +583,149 @@ Latency and BIST
 The latency of 534 cycles is derived in 'Latency' above. A BIST run takes 1,280 cycles of operations, 16 cycles to
 settle, and the two crossings of the start and the status, about 1,307 cycles from the start write to done as seen by
 software, against the limit of 4,000.
+
+Two lanes a partition
+~~~~~~~~~~~~~~~~~~~~~
+
+The 16-lane derivative is the same RTL built at ``LANES`` = 2 (``make CONFIG=16lane``), with the levels
+``sdm_partition_2lane`` and ``frombork_sdm_16lane``, 16 lanes, 48 SRAMs and 192 LLRs a cycle. Its clocks, modes, port
+budgets, latency and BIST time are those above, since the lanes run in step and the BIST runs all memories at once.
+Its corrected cell estimates are about 60,000 a partition and 20,000 at the top, and its ceilings twice these. The
+figures below come from the first synthesis of both levels and from the partition's floorplan and placement (runs 27 and
+28). The partition's routed figures and the top's layout follow from their own runs.
+
+Cells at two lanes
+^^^^^^^^^^^^^^^^^^
+
+The first synthesis at two lanes (run 27) gave 54,678 cells a partition, 9,055 um2 with the six macros. Run 1's 60,294
+came from an earlier RTL, counted with the hierarchy kept. The one-lane partition of release 1.1 has 31,060 cells after
+synthesis, so the second lane adds 23,618. Each lane has its own units, and the configuration copies, banks and window
+control are shared, as the counts with the hierarchy kept show.
+
+========================================== =============== ==================
+unit (cells, hierarchy kept)               one lane        two lanes
+========================================== =============== ==================
+backward branch metric                     7,521           7,489 + 7,521
+forward and warm-up branch metrics         6,044           6,068 + 6,044
+three recursions                           6,410           6,458 + 6,410
+combiner                                   3,175           3,212 + 3,227
+lane control and metric memory wrapper     2,826           2,835 + 2,835
+configuration copies and coefficients      7,045           7,083
+four banks with their collars              1,076           1,100
+window control and partition registers     447             508
+total, hierarchy kept                      34,544          60,790
+total after synthesis                      31,060          54,678
+========================================== =============== ==================
+
+After placement the partition has 57,567 logic cells (run 28). The top's own logic after synthesis grows from 7,968
+cells at 8 lanes (run 26) to 13,759 at 16 (run 28), because the symbol and LLR port registers and the row stages' lane
+bits double, while the register file, configuration transfer and BIST controller grow only by the eight more fail bits
+and lane enables. Run 26's flow added 4,422 cells to the 8-lane top: 584 clock buffers, 904 hold buffers (582 of them on
+the input ports, whose hold budget is the specification's) and 2,934 repeaters and timing-repair buffers. These serve
+the lane-dependent registers and ports, so the count below doubles them all. That overstates the share of the AHB-Lite
+and test inputs, which stay, so the total is an upper estimate.
+
+========================================== ================== ==================
+top cells, no fill or taps                 8 lanes (run 26)   16 lanes (derived)
+========================================== ================== ==================
+own logic after synthesis                  7,968              13,759
+repeaters and timing-repair buffers        2,934              5,868
+clock buffers                              584                1,168
+hold buffers                               904                1,808
+total                                      12,390             22,603
+========================================== ================== ==================
+
+The top comes to about 22,600 cells, 57% of its ceiling of 40,000 and about 13% over the corrected estimate of 20,000.
+The subsystem has 8 x 54,678 + 13,759 = 451,183 cells after synthesis and about 8 x 57,567 + 22,600 = 483,000 after
+placement. The derivative therefore misses the specification's total of about 228,000 cells by about a factor of two
+(the one-lane build has 256,448 after synthesis), and it is held to its own ceilings instead.
+
+Partition outline at two lanes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the scan flops are swapped in, the cells take 7,586.3 um2 and the six macros 2,006.4 um2 (four banks and two
+metric memories, run 28). At 52% utilization the core needs 18,447 um2, and at 1.3 to 1 that is a height of 119.12 um,
+rounded to 119.34 um (442 rows of 0.27 um). With the 1.08 um margins the die is 121.5 um high. The top stacks the rows
+at a pitch of 8.64 x ceil((121.5 + 4) / 8.64) = 129.6 um, which leaves a channel of 8.1 um, within the limit of 10 um,
+so the height stands. The floorplan moves the height to the nearer height that keeps the channel within 10 um only when
+the channel would be wider, as for a die 125.6 to 128.2 um high, which would leave 12.6 to 10.0 um. The core area over
+this height and the margins give a width of 156.74 um, which is rounded to a multiple of 1.728 um, 157.248 um. The core
+is therefore 155.088 x 119.34 um at 51.8% and 1.30 to 1, and the die 157.248 x 121.5 um (19,106 um2).
+
+The four banks take 86.4 um of the 119.34 um column. The spare 32.94 um would give channels of 10.98 um, so they are
+held to 10 um (9.98 um once the banks are snapped to the rows) and the column stands in the middle of the height. The
+metric memory of lane 0 stands in the middle of the north half and that of lane 1 in the middle of the south half, east
+of the banks and their collars, pins east. The 121.5 um height gives eight slices of 15.19 um, each with a band of 5.056
+um (79 M6 tracks) in its middle, 40.45 um or 33.3% of the height.
+
+Each lane adds 102 pins (its symbols, LLRs, lane enable and metric memory's fail bit) to the 102 that the lanes share,
+306 in all. All of them are on the east edge, on 906 places of the M4 and M6 tracks outside the bands (204 on 722 at one
+lane), in the order given in 'Partition'.
+
+Placed at SS with placement parasitics and ideal clocks, the partition has a worst setup slack of +2.6 ps (run 28), on a
+path inside lane 1's forward branch metric. The configuration registers are shared by both lanes. Their worst paths into
+either lane keep at least 68.9 ps, so they do not limit, and no lane gets a copy of its own. The worst slack of the
+paths from them into each lane's units is as follows.
+
+=================================== =========== ===========
+units                               lane 0      lane 1
+=================================== =========== ===========
+backward and warm-up recursions     +89.4 ps    +68.9 ps
+forward recursion                   +101.1 ps   +94.9 ps
+branch metrics                      +174.6 ps   +218.1 ps
+combiner                            +710.1 ps   +703.6 ps
+=================================== =========== ===========
+
+Scan at two lanes
+^^^^^^^^^^^^^^^^^
+
+The partition has 6,275 flops before stitching, so its 7 chains hold 896 or 897 flops (run 28), against the limit of
+1,200. The top's synthesis at 16 lanes has 6,528 flops against 3,648 at 8 lanes (run 26). Of these, 251 are on ``hclk``
+(227 at 8 lanes, and 8 more each of fail bits, lane enables and their shadow), which stay on chain 63, and 6,277 on
+``core_clk``, which give 897 a chain on chains 56 to 62. The 64 pairs and the limit of 1,200 flops a chain hold at both
+levels.
+
+Top outline at two lanes
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's height of 121.5 um gives a row pitch of 129.6 um and channels of 8.1 um. The top's cells take 2,284 um2
+after synthesis and about 2,800 um2 with the scan flops, so half of them at 50% still fit the smallest band of 15 um,
+and the bands stay at 17.28 um. Four rows, two bands and the 2.16 um margins give 4.32 + 2 x 17.28 + 4 x 129.6 - 8.1 =
+549.18 um. Two partitions, the spine of about 40 um and the margins give 358.816 um, rounded up to a multiple of 1.728
+um, 359.424 um, with a spine of 40.608 um. The first die is therefore 359.424 x 549.18 um. The top's floorplan stops
+when a channel between the rows would exceed 10 um.
+
+Power grids at two lanes
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 2-lane partition's own sign-off run has not been made, so its current is an estimate from run 26's partition at SS
+until that run gives its own. Run 26's partition drew 42.4 mW, of which 11.8 mW in its cells and 30.6 mW in its five
+memories (each memory at what its timing view gives plus the specification's 3 or 5 mW at full access). Scaled by the
+placed cells (57,567 against 36,211) the cells draw 18.8 mW, and the six memories 40.0 mW, about 59 mW or 93 mA on each
+rail at 0.63 V. The spine's cells drew 9.5 mW at 8 lanes (run 26), and about 17 mW at 16, scaled by the flops. Each rail
+of the top then carries about 8 x 93 + 27 = 770 mA.
+
+The partition keeps its grid, with M5 straps every 5.4 um across it and two pairs of M6 straps in each slice, 16 straps
+a net in 8 slices (12 in 6 at one lane). Its current per area falls from 5.5 to 4.9 uA/um2 (93 mA on 19,106 um2 against
+67.3 mA on 12,261 um2), the M6 straps stand closer, and each metric memory keeps a half of its own, so its drop is
+expected no higher than run 20's 1.38%, against its share of 1.5%. Only the partition's own run can confirm this, since
+its margin is small.
+
+At the top, the partition's 93 mA on 16 straps of 29 segments of 5.4 um gives about 0.20 mA a segment (0.24 at one
+lane). The M7, M8 and M9 straps keep their widths and pitches, so the bound of 'Top power grid' becomes the following.
+
+=========  ====================================  ===========  ==========  ===========
+level      structure                             resistance   current     drop bound
+=========  ====================================  ===========  ==========  ===========
+M6         0.288 um strap, up to 2.7 um          3.6 ohm      0.20 mA     0.72 mV
+V6         3 by 2 cuts at each crossing          1.37 ohm     0.20 mA     0.27 mV
+M7         0.544 um strap, up to 5.4 um          4.0 ohm      0.10 mA     0.40 mV
+V7         147 cuts at each crossing             0.06 ohm     0.5 mA      0.03 mV
+M8         1.6 um strap, 8.3 mA over 157 um      0.25 ohm/um  0.05 mA/um  0.19 mV
+V8         196 cuts at each crossing             0.03 ohm     0.8 mA      0.03 mV
+M9         fed along its length                  --           --          0
+total                                                                     1.64 mV
+=========  ====================================  ===========  ==========  ===========
+
+The bound is 0.26% of 0.63 V against the top's share of 1.5%. The crossings of V7 and V8 carry about 0.3 and 0.6 mA,
+within the bounds of one lane. These figures rest on the estimated current and the memories' estimated power.
