@@ -43,6 +43,17 @@ if {$channel > 10.0} {
   error [format "floorplan: a plain channel of %.2f um between the rows, over 10 um; the partition's height must follow the row pitch" $channel]
 }
 set die_width [expr {1.728 * ceil((2 * $margin + 2 * $partition_width + $spine) / 1.728)}]
+
+# east column against the global router's cells
+# the router's cells are 0.57 um wide (fifteen m2 tracks) from the die's origin, and it reaches a
+# pin of a mirrored partition from the cell that holds the pin's middle, 0.2 um inside the edge; a
+# cell wholly inside the partition passes one wire toward the spine, so the spine widens in steps of
+# 1.728 um until the east column's edge lies within the first 0.37 um of a cell (at 0.516 um, the
+# 16-lane trial of run 29 overflowed by 613 on m6 along that edge; at 0, none)
+set routing_cell 0.57
+while {fmod($die_width - $margin - $partition_width, $routing_cell) > 0.37} {
+  set die_width [expr {$die_width + 1.728}]
+}
 set core_width [expr {$die_width - 2 * $margin}]
 set band_height [expr {max(15.0, 0.5 * $cell_area / 0.5 / $core_width)}]
 set band_height [expr {8.64 * ceil($band_height / 8.64)}]
