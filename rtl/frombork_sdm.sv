@@ -1,6 +1,11 @@
 `include "sdm_config.svh"
 
-module `SDM_TOP
+// the level's name is written out, since tools that read the rtl as text look for it
+`ifdef SDM_TWO_LANES
+module frombork_sdm_16lane
+`else
+module frombork_sdm
+`endif
   import sdm_pkg::*;
 (
   input  logic core_clk,

@@ -1,6 +1,11 @@
 `include "sdm_config.svh"
 
-module `SDM_PARTITION
+// the level's name is written out, since tools that read the rtl as text look for it
+`ifdef SDM_TWO_LANES
+module sdm_partition_2lane
+`else
+module sdm_partition
+`endif
   import sdm_pkg::*;
 (
   input  logic core_clk,
