@@ -69,7 +69,8 @@
       "+test=ahb",
       "+test=bist_status",
       "+test=bist_restart",
-      "+test=resets_pipeline +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets_pipeline +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,7 +62,8 @@
       "+test=ahb",
       "+test=bist_status",
       "+test=bist_restart",
-      "+test=resets_pipeline +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets_pipeline +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=thresholds"
     ],
     "defines": {
       "SDM_TWO_LANES": "1"

@@ -2,43 +2,69 @@ Frombork-SDM interface
 ======================
 
 This is what a user of Frombork-SDM sees at its ports and registers. The function, schedule and timing that the ports
-follow are given in the Frombork-SDM specification. Widths are for ``LANES`` = 1, the value in the package, which
-gives 8 lanes and 40 memories. Every width follows ``LANES``; at 2 there are 16 lanes and 48 memories.
+follow are given in the Frombork-SDM specification.
+
+The same RTL builds two configurations, which differ only in the number of lanes. ``LANES`` in the package is the
+number of lanes a partition, and the subsystem has ``N`` = 8 ``LANES`` lanes. The ``16lane`` configuration is built
+with the macro ``SDM_TWO_LANES`` defined, the ``8lane`` configuration with nothing defined.
+
+============= ========= ========================= ========================= ===== ============ ========
+configuration ``LANES`` partition                 top                       ``N`` LLRs a cycle memories
+============= ========= ========================= ========================= ===== ============ ========
+``8lane``     1         ``sdm_partition``         ``frombork_sdm``          8     96           40
+``16lane``    2         ``sdm_partition_2lane``   ``frombork_sdm_16lane``   16    192          48
+============= ========= ========================= ========================= ===== ============ ========
+
+Ports, registers and outcomes are the same in both configurations, except for the widths and values that the tables
+below give for each.
 
 Top-level ports
 ---------------
 
-==================== === ========= ==============================================================================================
-port                 dir clock     function
-==================== === ========= ==============================================================================================
-``core_clk``         in  core      clock, 800 MHz
-``core_rst_n``       in  async     core reset, active low, asserted asynchronously, released through a synchronizer
-``sym_data[223:0]``  in  core      lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
-``sym_valid[7:0]``   in  core      symbol of lane ``n`` valid; no backpressure
-``sym_start[7:0]``   in  core      block start of lane ``n``'s symbol, read only with its valid
-``llr_data[479:0]``  out core      lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
-``llr_valid[7:0]``   out core      LLRs of lane ``n`` valid
-``llr_start[7:0]``   out core      block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
-``llr_window[63:0]`` out core      window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
-``hclk``             in            AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
-``hresetn``          in  async     AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
-``ahb_sel``          in  hclk      HSEL
-``ahb_addr[11:0]``   in  hclk      HADDR, byte address
-``ahb_trans[1:0]``   in  hclk      HTRANS; NONSEQ and SEQ start a transfer, IDLE and BUSY do not
-``ahb_write``        in  hclk      HWRITE
-``ahb_size[2:0]``    in  hclk      HSIZE; only 2 (word) is supported
-``ahb_burst[2:0]``   in  hclk      HBURST; each beat is handled as a single transfer
-``ahb_prot[3:0]``    in  hclk      HPROT; not used
-``ahb_wdata[31:0]``  in  hclk      HWDATA
-``ahb_ready``        in  hclk      HREADY, the bus's ready
-``ahb_readyout``     out hclk      HREADYOUT
-``ahb_resp``         out hclk      HRESP, 0 OKAY, 1 ERROR
-``ahb_rdata[31:0]``  out hclk      HRDATA
-``test_mode``        in  static    1 in scan test; bypasses clock gates
-``scan_en``          in  static    scan shift enable
-``scan_in[63:0]``    in  core/hclk chain inputs; chains 0 to 55 are partition ``p`` chains ``7p`` to ``7p+6``, 56 to 63 the top's
-``scan_out[63:0]``   out core/hclk chain outputs, in the same order
-==================== === ========= ==============================================================================================
+======================== === ========= ==============================================================================================
+port                     dir clock     function
+======================== === ========= ==============================================================================================
+``core_clk``             in  core      clock, 800 MHz
+``core_rst_n``           in  async     core reset, active low, asserted asynchronously, released through a synchronizer
+``sym_data[28N-1:0]``    in  core      lane ``n`` is ``sym_data[28n+27:28n]``, format in the specification
+``sym_valid[N-1:0]``     in  core      symbol of lane ``n`` valid; no backpressure
+``sym_start[N-1:0]``     in  core      block start of lane ``n``'s symbol, read only with its valid
+``llr_data[60N-1:0]``    out core      lane ``n`` is ``llr_data[60n+59:60n]``, 0 while its valid is low
+``llr_valid[N-1:0]``     out core      LLRs of lane ``n`` valid
+``llr_start[N-1:0]``     out core      block start of the symbol whose LLRs are on lane ``n``, 0 while its valid is low
+``llr_window[8N-1:0]``   out core      window index modulo 256 of lane ``n`` in bits ``8n+7:8n``, 0 while its valid is low
+``hclk``                 in            AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
+``hresetn``              in  async     AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
+``ahb_sel``              in  hclk      HSEL
+``ahb_addr[11:0]``       in  hclk      HADDR, byte address
+``ahb_trans[1:0]``       in  hclk      HTRANS; NONSEQ and SEQ start a transfer, IDLE and BUSY do not
+``ahb_write``            in  hclk      HWRITE
+``ahb_size[2:0]``        in  hclk      HSIZE; only 2 (word) is supported
+``ahb_burst[2:0]``       in  hclk      HBURST; each beat is handled as a single transfer
+``ahb_prot[3:0]``        in  hclk      HPROT; not used
+``ahb_wdata[31:0]``      in  hclk      HWDATA
+``ahb_ready``            in  hclk      HREADY, the bus's ready
+``ahb_readyout``         out hclk      HREADYOUT
+``ahb_resp``             out hclk      HRESP, 0 OKAY, 1 ERROR
+``ahb_rdata[31:0]``      out hclk      HRDATA
+``test_mode``            in  static    1 in scan test; bypasses clock gates
+``scan_en``              in  static    scan shift enable
+``scan_in[63:0]``        in  core/hclk chain inputs; chains 0 to 55 are partition ``p`` chains ``7p`` to ``7p+6``, 56 to 63 the top's
+``scan_out[63:0]``       out core/hclk chain outputs, in the same order
+======================== === ========= ==============================================================================================
+
+The widths of the lane ports in each configuration are:
+
+========================================================== ========= ==========
+ports                                                      ``8lane`` ``16lane``
+========================================================== ========= ==========
+``sym_data``                                               223:0     447:0
+``sym_valid``, ``sym_start``, ``llr_valid``, ``llr_start`` 7:0       15:0
+``llr_data``                                               479:0     959:0
+``llr_window``                                             63:0      127:0
+========================================================== ========= ==========
+
+Partition ``p`` carries lanes ``LANES p`` to ``LANES p + LANES - 1`` of the subsystem.
 
 The symbol ports are timed with an input delay of 560 ps, the LLR ports with an output delay of 625 ps, and the
 AHB-Lite ports with 1,250 ps on ``hclk``, each from the mean clock arrival at the port registers.
@@ -46,37 +72,38 @@ AHB-Lite ports with 1,250 ps on ``hclk``, each from the mean clock arrival at th
 Partition ports
 ---------------
 
-All partition pins are on the spine-facing edge. ``core_rst_n`` is synchronous here, already synchronized and pipelined
-by the spine. All other inputs are sampled on ``core_clk``.
+``LANES`` is 1 in ``sdm_partition`` and 2 in ``sdm_partition_2lane``. All partition pins are on the spine-facing
+edge. ``core_rst_n`` is synchronous here, already synchronized and pipelined by the spine. All other inputs are
+sampled on ``core_clk``.
 
 =================================== ===== ==============================================================================
 port                                dir   function
 =================================== ===== ==============================================================================
 ``core_clk``                        in    core clock
 ``core_rst_n``                      in    synchronous reset, active low
-``sym_data[LANES*28-1:0]``           in    symbols, lane ``l`` in bits ``28l+27:28l``
-``sym_valid[LANES-1:0]``             in    symbol valid
-``sym_start[LANES-1:0]``             in    block start
-``llr_data[LANES*60-1:0]``           out   LLR words, lane ``l`` in bits ``60l+59:60l``
-``llr_valid[LANES-1:0]``             out   LLRs valid
-``llr_start[LANES-1:0]``             out   block start of the symbol
-``llr_window[LANES*8-1:0]``          out   window index modulo 256
-``cfg_noise_scale[15:0]``            in    ``s`` of X in bits 7:0, of Y in bits 15:8
-``cfg_amp_prior[23:0]``              in    ``P(1)``, ``P(3)``, ``P(5)``, ``P(7)``, 6 bits each from bit 0
-``cfg_trans_prior[19:0]``            in    ``T(0)`` to ``T(3)``, 5 bits each from bit 0
-``cfg_warmup[7:0]``                  in    warm-up length, 16 to 128
-``cfg_lane_enable[LANES-1:0]``       in    lane enables
+``sym_data[LANES*28-1:0]``          in    symbols, lane ``l`` in bits ``28l+27:28l``
+``sym_valid[LANES-1:0]``            in    symbol valid
+``sym_start[LANES-1:0]``            in    block start
+``llr_data[LANES*60-1:0]``          out   LLR words, lane ``l`` in bits ``60l+59:60l``
+``llr_valid[LANES-1:0]``            out   LLRs valid
+``llr_start[LANES-1:0]``            out   block start of the symbol
+``llr_window[LANES*8-1:0]``         out   window index modulo 256
+``cfg_noise_scale[15:0]``           in    ``s`` of X in bits 7:0, of Y in bits 15:8
+``cfg_amp_prior[23:0]``             in    ``P(1)``, ``P(3)``, ``P(5)``, ``P(7)``, 6 bits each from bit 0
+``cfg_trans_prior[19:0]``           in    ``T(0)`` to ``T(3)``, 5 bits each from bit 0
+``cfg_warmup[7:0]``                 in    warm-up length, 16 to 128
+``cfg_lane_enable[LANES-1:0]``      in    lane enables
 ``bist_mode``                       in    a BIST run is active; functional reads are forced invalid
 ``bist_write``                      in    this cycle's operation is a write (else a read)
-``bist_addr[6:0]``                   in    word address
+``bist_addr[6:0]``                  in    word address
 ``bist_background``                 in    data background, written and expected on all 64 bits
 ``bist_compare``                    in    compare this cycle's read
 ``bist_clear``                      in    clear the sticky fail bits
-``bist_fail[5:0]``                   out   sticky fail bits: banks 0 to 3, then lane 0 and lane 1 metric memories
+``bist_fail[LANES+3:0]``            out   sticky fail bits: banks 0 to 3, then the metric memory of each lane
 ``test_mode``                       in    scan test
 ``scan_en``                         in    scan shift enable
-``scan_in[6:0]``                     in    chain inputs
-``scan_out[6:0]``                    out   chain outputs, tied low in the RTL until the chains are stitched
+``scan_in[6:0]``                    in    chain inputs
+``scan_out[6:0]``                   out   chain outputs, tied low in the RTL until the chains are stitched
 =================================== ===== ==============================================================================
 
 The ``cfg_`` inputs are static between updates and change together in one cycle. The ``bist_`` inputs are valid only
@@ -110,7 +137,7 @@ registers. Reserved bits read 0 and ignore writes.
 ======= ================ ====== =================================================================== ===============
 offset  name             access fields                                                              reset
 ======= ================ ====== =================================================================== ===============
-0x000   ``ID``           RO     31:16 0x5344, 15:8 number of partitions (8), 7:0 ``LANES``          0x5344_0801
+0x000   ``ID``           RO     31:16 0x5344, 15:8 number of partitions (8), 7:0 ``LANES``          see below
 0x004   ``CTRL``         WO     0 ``COMMIT``, 1 ``BIST_START``; write 1 to act, reads 0             0
 0x008   ``STATUS``       RO     0 ``COMMIT_BUSY``, 4 ``BIST_BUSY``, 5 ``BIST_DONE``,                0
                                 6 ``BIST_ABORTED``, 8 ``CORE_IN_RESET``
@@ -119,10 +146,20 @@ offset  name             access fields                                          
 0x018   ``TRANS_PRIOR``  RW     4:0 ``T(0)``, 12:8 ``T(1)``, 20:16 ``T(2)``, 28:24 ``T(3)``          0
 0x01C   ``WARMUP``       RW     7:0 warm-up length; a write below 16 stores 16, above 128 stores    128
                                 128
-0x020   ``LANE_ENABLE``  RW     7:0 enable of lane ``n`` in bit ``n``                                0x0000_00FF
+0x020   ``LANE_ENABLE``  RW     ``N-1:0`` enable of lane ``n`` in bit ``n``                          see below
 0x030   ``BIST_FAIL0``   RO     fail bits of memories 31 to 0                                       0
-0x034   ``BIST_FAIL1``   RO     7:0 fail bits of memories 39 to 32                                  0
+0x034   ``BIST_FAIL1``   RO     fail bits of memories 32 and up, memory ``32 + b`` in bit ``b``     0
 ======= ================ ====== =================================================================== ===============
+
+The registers that depend on the configuration:
+
+=============================== ============================ ============================
+register                        ``8lane``                    ``16lane``
+=============================== ============================ ============================
+``ID``                          0x5344_0801                  0x5344_0802
+``LANE_ENABLE`` field, reset    7:0, 0x0000_00FF             15:0, 0x0000_FFFF
+``BIST_FAIL1`` field            7:0, memories 39 to 32       15:0, memories 47 to 32
+=============================== ============================ ============================
 
 ``CORE_IN_RESET`` is the core reset as synchronized into the ``hclk`` domain.
 
@@ -141,17 +178,25 @@ Writing 1 to ``BIST_START`` while ``BIST_BUSY`` is 0 and the core is out of rese
 ``BIST_DONE`` and ``BIST_ABORTED``, and starts one March C- run over all memories. At the end ``BIST_DONE`` is set,
 ``BIST_BUSY`` is cleared and ``BIST_FAIL0`` and ``BIST_FAIL1`` hold the result, bit ``m`` for memory ``m``.
 
-With ``E = 4 + LANES`` memories a partition (5 at ``LANES`` = 1):
+Memory ``m`` of partition ``p`` is its bank ``k`` (``k`` from 0 to 3) or the forward-metric memory of its lane ``l``
+(``k`` = 4 + ``l``), with ``m`` = ``E p + k`` for ``E`` = 4 + ``LANES`` memories a partition. Its fail bit is bit ``m``
+of ``BIST_FAIL0`` for ``m`` below 32, else bit ``m - 32`` of ``BIST_FAIL1``.
 
-=============== ===================== =========================================================================
-m               memory                instance
-=============== ===================== =========================================================================
-``E p``         bank 0                partition ``p``, bank 0
-``E p + 1``     bank 1                partition ``p``, bank 1
-``E p + 2``     bank 2                partition ``p``, bank 2
-``E p + 3``     bank 3                partition ``p``, bank 3
-``E p + 4 + l`` metrics of lane ``l`` partition ``p``, forward metrics of lane ``LANES p + l`` of the subsystem
-=============== ===================== =========================================================================
+=============================== ====================================== ======================================
+memory of partition ``p``       ``8lane``: ``m`` = 5 ``p`` + ``k``     ``16lane``: ``m`` = 6 ``p`` + ``k``
+=============================== ====================================== ======================================
+bank 0                          5 ``p``                                6 ``p``
+bank 1                          5 ``p`` + 1                            6 ``p`` + 1
+bank 2                          5 ``p`` + 2                            6 ``p`` + 2
+bank 3                          5 ``p`` + 3                            6 ``p`` + 3
+metrics of partition lane 0     5 ``p`` + 4, subsystem lane ``p``      6 ``p`` + 4, subsystem lane 2 ``p``
+metrics of partition lane 1     none                                   6 ``p`` + 5, subsystem lane 2 ``p`` + 1
+all memories                    0 to 39                                0 to 47
+=============================== ====================================== ======================================
+
+Bit ``k`` of the partition's ``bist_fail`` output is memory ``E p + k``. In the RTL hierarchy of the top, bank ``k``
+of partition ``p`` is the macro ``u_partP.g_bank[K].u_bank.u_macro`` and the metric memory of its lane ``l`` is
+``u_partP.g_lane[L].u_lane.u_metric_ram.u_macro``.
 
 Where requests meet
 -------------------

@@ -1,21 +1,8 @@
-import pathlib
-import re
-
 WINDOW = 128
 
+# lanes of the subsystem in each build configuration (CONFIG of the Makefile)
+SUBSYSTEM_LANES = {"8lane": 8, "16lane": 16}
 
-def _package_lanes():
-    # the lane count follows the RTL package, so model, vectors and design never disagree
-    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "sdm_pkg.sv"
-    text = package.read_text()
-    lanes = re.search(r"localparam int LANES = (\d+);", text)
-    partitions = re.search(r"localparam int PARTITIONS = (\d+);", text)
-    if not lanes or not partitions:
-        raise RuntimeError(f"cannot read LANES and PARTITIONS from {package}")
-    return int(lanes.group(1)) * int(partitions.group(1))
-
-
-LANES = _package_lanes()
 SOFT_WIDTH = 7
 SYMBOL_WIDTH = 28
 LLR_WORD_WIDTH = 60
@@ -117,8 +104,11 @@ def symbol_metrics(symbol, configuration):
 # configuration
 
 class Configuration:
-    def __init__(self, noise_scale=(0x40, 0x40), amp_prior=(0, 0, 0, 0), trans_prior=(0, 0, 0, 0), warmup=128,
-                 lane_enable=(1 << LANES) - 1):
+    def __init__(self, lanes, noise_scale=(0x40, 0x40), amp_prior=(0, 0, 0, 0), trans_prior=(0, 0, 0, 0),
+                 warmup=128, lane_enable=None):
+        self.lanes = lanes
+        if lane_enable is None:
+            lane_enable = (1 << lanes) - 1
         self.noise_scale = tuple(noise_scale)
         self.amp_prior = tuple(amp_prior)
         self.trans_prior = tuple(trans_prior)
@@ -128,14 +118,15 @@ class Configuration:
         assert len(self.amp_prior) == 4 and all(0 <= p <= 63 for p in self.amp_prior)
         assert len(self.trans_prior) == 4 and all(0 <= t <= 31 for t in self.trans_prior)
         assert MINIMUM_WARMUP <= warmup <= WINDOW
-        assert 0 <= lane_enable < 1 << LANES
+        assert lanes in SUBSYSTEM_LANES.values()
+        assert 0 <= lane_enable < 1 << lanes
         self.coefficient = tuple(coefficients(s, self.amp_prior) for s in self.noise_scale)
 
     def __eq__(self, other):
-        return self.registers() == other.registers()
+        return self.lanes == other.lanes and self.registers() == other.registers()
 
     def __repr__(self):
-        return (f"Configuration(noise_scale={self.noise_scale}, amp_prior={self.amp_prior}, "
+        return (f"Configuration({self.lanes}, noise_scale={self.noise_scale}, amp_prior={self.amp_prior}, "
                 f"trans_prior={self.trans_prior}, warmup={self.warmup}, lane_enable={self.lane_enable:#06x})")
 
     def lane_enabled(self, lane):
@@ -151,15 +142,12 @@ class Configuration:
         }
 
     @classmethod
-    def from_registers(cls, noise_scale, amp_prior, trans_prior, warmup, lane_enable):
-        return cls(noise_scale=(noise_scale & 0xFF, (noise_scale >> 8) & 0xFF),
+    def from_registers(cls, lanes, noise_scale, amp_prior, trans_prior, warmup, lane_enable):
+        return cls(lanes, noise_scale=(noise_scale & 0xFF, (noise_scale >> 8) & 0xFF),
                    amp_prior=tuple((amp_prior >> (8 * k)) & 0x3F for k in range(4)),
                    trans_prior=tuple((trans_prior >> (8 * k)) & 0x1F for k in range(4)),
                    warmup=stored_warmup(warmup),
-                   lane_enable=lane_enable & ((1 << LANES) - 1))
-
-
-DEFAULT_CONFIGURATION = Configuration()
+                   lane_enable=lane_enable & ((1 << lanes) - 1))
 
 
 def stored_warmup(written):
@@ -168,7 +156,7 @@ def stored_warmup(written):
 
 def window_configurations(schedule, windows):
     schedule = sorted(schedule, key=lambda entry: entry[0])
-    current = DEFAULT_CONFIGURATION
+    current = Configuration(schedule[0][1].lanes)
     result = []
     for window in range(windows):
         for first_window, configuration in schedule:
@@ -401,7 +389,7 @@ def expected_edges(windows):
     return output_edge(windows - 2, 0) + 1
 
 
-def subsystem_model(stimulus, schedule, lanes=LANES, first_filled=0, wrapped=False):
+def subsystem_model(stimulus, schedule, first_filled=0, wrapped=False):
     """stimulus[e] = (sym_data, sym_valid, sym_start) sampled at edge e from edge 0.
 
     Returns expected[e] = (llr_data, llr_valid, llr_start, llr_window) for every edge from 0 up to the last
@@ -409,6 +397,7 @@ def subsystem_model(stimulus, schedule, lanes=LANES, first_filled=0, wrapped=Fal
     windows = stimulus_windows(stimulus)
     assert windows >= 2
     configurations = window_configurations(schedule, windows)
+    lanes = configurations[0].lanes
     edges = expected_edges(windows)
     expected = [[0, 0, 0, 0] for _ in range(edges)]
 

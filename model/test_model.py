@@ -4,8 +4,10 @@ import unittest
 
 import gen_vectors
 import sdm_model as model
-from sdm_model import LANES, WINDOW, Configuration
+from sdm_model import WINDOW, Configuration
 
+# lane count of the configurations in the tests of one lane
+LANES = model.SUBSYSTEM_LANES["8lane"]
 ALL_LANES = (1 << LANES) - 1
 
 
@@ -67,7 +69,7 @@ class BranchMetricTest(unittest.TestCase):
     def test_branch_range(self):
         generator = random.Random(1)
         for _ in range(2000):
-            configuration = Configuration(noise_scale=(generator.randrange(256), generator.randrange(256)),
+            configuration = Configuration(LANES, noise_scale=(generator.randrange(256), generator.randrange(256)),
                                           amp_prior=[generator.randrange(64) for _ in range(4)])
             symbol = generator.randrange(1 << 28)
             for branch, amplitude in model.symbol_metrics(symbol, configuration):
@@ -76,7 +78,7 @@ class BranchMetricTest(unittest.TestCase):
                 self.assertTrue(all(-16 <= value <= 15 for value in amplitude))
 
     def test_noiseless_point_decides_its_labels(self):
-        configuration = Configuration(noise_scale=(8, 8))
+        configuration = Configuration(LANES, noise_scale=(8, 8))
         for quadrant, u, v in itertools.product(range(4), model.LEVELS, model.LEVELS):
             in_phase, quadrature = constellation_point(quadrant, u, v)
             branch, amplitude = model.branch_metrics(8 * in_phase, 8 * quadrature, 8, configuration.coefficient[0])
@@ -118,7 +120,7 @@ class RotationTest(unittest.TestCase):
         # with equal transition priors a quarter turn from position k on changes only d(k)
         generator = random.Random(4)
         for polarization, turns in itertools.product(range(2), range(1, 4)):
-            configuration = Configuration(noise_scale=(8, 8), trans_prior=(6, 6, 6, 6), warmup=128)
+            configuration = Configuration(LANES, noise_scale=(8, 8), trans_prior=(6, 6, 6, 6), warmup=128)
             quadrants = [0, 0]
             points = []
             for n in range(2 * WINDOW):
@@ -183,7 +185,7 @@ class RecursionTest(unittest.TestCase):
             trans_prior = [generator.randrange(32) for _ in range(4)]
             while trans_prior[1] == trans_prior[3]:
                 trans_prior[3] = generator.randrange(32)
-            configuration = Configuration(noise_scale=(generator.randrange(4, 40), generator.randrange(4, 40)),
+            configuration = Configuration(LANES, noise_scale=(generator.randrange(4, 40), generator.randrange(4, 40)),
                                           amp_prior=[generator.randrange(64) for _ in range(4)],
                                           trans_prior=trans_prior, warmup=16)
             length = 5
@@ -262,9 +264,9 @@ class WrapTest(unittest.TestCase):
                 column.append((generator.randrange(1 << 28), int(generator.random() < 0.9),
                                int(generator.random() < 0.03)))
             windows.append(column)
-        configurations = [Configuration(noise_scale=(255, 200), trans_prior=(31, 0, 31, 7), warmup=40),
-                          Configuration(noise_scale=(3, 90), amp_prior=(63, 0, 63, 0), trans_prior=(0, 31, 0, 0),
-                                        warmup=16)] * 3
+        configurations = [Configuration(LANES, noise_scale=(255, 200), trans_prior=(31, 0, 31, 7), warmup=40),
+                          Configuration(LANES, noise_scale=(3, 90), amp_prior=(63, 0, 63, 0),
+                                        trans_prior=(0, 31, 0, 0), warmup=16)] * 3
         exact = model.lane_model(windows, configurations)
         wrapped = model.lane_model(windows, configurations, wrapped=True)
         self.assertEqual(exact, wrapped)
@@ -275,7 +277,7 @@ class WindowTest(unittest.TestCase):
         generator = random.Random(9)
         self.windows = [[(generator.randrange(1 << 28), 1, 0) for _ in range(WINDOW)] for _ in range(4)]
         self.windows[0][0] = (self.windows[0][0][0], 1, 1)
-        self.configuration = Configuration(noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), warmup=128)
+        self.configuration = Configuration(LANES, noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), warmup=128)
 
     def replaced(self, window, position, valid=1, start=0):
         windows = [list(column) for column in self.windows]
@@ -295,7 +297,7 @@ class WindowTest(unittest.TestCase):
         changed_windows = self.replaced(1, 20)
 
         def changed(warmups):
-            configurations = [Configuration(noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), warmup=warmup)
+            configurations = [Configuration(LANES, noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), warmup=warmup)
                               for warmup in warmups]
             reference = model.lane_model(reference_windows, configurations)
             return self.changed_positions(model.lane_model(changed_windows, configurations), reference, 0)
@@ -320,7 +322,7 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(with_start[1][5], (0, 0, 0, 0))
 
     def test_disabled_lane(self):
-        disabled = Configuration(noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), lane_enable=ALL_LANES & ~1)
+        disabled = Configuration(LANES, noise_scale=(10, 12), trans_prior=(12, 3, 0, 9), lane_enable=ALL_LANES & ~1)
         configurations = [self.configuration, disabled, self.configuration, self.configuration]
         outputs = model.lane_model(self.windows, configurations, lane=0)
         self.assertTrue(all(output == (0, 0, 0, 0) for output in outputs[1]))
@@ -339,7 +341,7 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(outputs[2][0][:3], (1, 0, 2))
 
     def test_configuration_of_each_window(self):
-        other = Configuration(noise_scale=(30, 5), amp_prior=(1, 2, 3, 4), trans_prior=(0, 9, 4, 20), warmup=64)
+        other = Configuration(LANES, noise_scale=(30, 5), amp_prior=(1, 2, 3, 4), trans_prior=(0, 9, 4, 20), warmup=64)
         mixed = model.lane_model(self.windows, [self.configuration, self.configuration, other, other])
         first = model.lane_model(self.windows, [self.configuration] * 4)
         second = model.lane_model(self.windows, [other] * 4)
@@ -350,24 +352,30 @@ class WindowTest(unittest.TestCase):
 
 class PortTest(unittest.TestCase):
     def test_edges_and_zero_outputs(self):
+        for config, lanes in model.SUBSYSTEM_LANES.items():
+            with self.subTest(config=config):
+                self.check_edges_and_zero_outputs(lanes)
+
+    def check_edges_and_zero_outputs(self, lanes):
         generator = random.Random(10)
         windows = 3
         stimulus = []
         for edge in range(model.FIRST_SYMBOL_EDGE + windows * WINDOW):
-            stimulus.append((generator.randrange(1 << (model.SYMBOL_WIDTH * LANES)), generator.randrange(1 << LANES),
-                             generator.randrange(1 << LANES)))
-        schedule = [(0, Configuration(noise_scale=(9, 17), trans_prior=(1, 2, 3, 4), warmup=16))]
-        expected = model.subsystem_model(stimulus, schedule, lanes=LANES)
+            stimulus.append((generator.randrange(1 << (model.SYMBOL_WIDTH * lanes)), generator.randrange(1 << lanes),
+                             generator.randrange(1 << lanes)))
+        schedule = [(0, Configuration(lanes, noise_scale=(9, 17), trans_prior=(1, 2, 3, 4), warmup=16))]
+        expected = model.subsystem_model(stimulus, schedule)
         self.assertEqual(len(expected), 64 + 128 + 534 + 1)
         first_valid = min(edge for edge, line in enumerate(expected) if line[1])
         self.assertEqual(first_valid, 64 + 127 + 534 - 254)
+        self.assertEqual(max(line[1] for line in expected).bit_length(), lanes)
         for edge, (data, valid, start, window) in enumerate(expected):
-            for lane in range(LANES):
+            for lane in range(lanes):
                 if not (valid >> lane) & 1:
                     self.assertEqual((data >> (60 * lane)) & ((1 << 60) - 1), 0)
                     self.assertEqual((start >> lane) & 1, 0)
                     self.assertEqual((window >> (8 * lane)) & 0xFF, 0)
-        for lane in (0, LANES // 2 - 1, LANES - 1):
+        for lane in (0, lanes // 2 - 1, lanes - 1):
             for position in (0, 1, 126, 127):
                 line = expected[model.output_edge(1, position)]
                 stimulus_valid = (stimulus[model.input_edge(1, position)][1] >> lane) & 1
@@ -377,17 +385,22 @@ class PortTest(unittest.TestCase):
         self.assertEqual(model.output_edge(0, 0) - model.input_edge(0, 0), 534)
 
     def test_register_encoding(self):
-        configuration = Configuration.from_registers(0x1234, 0x3F2A1505, 0x1F0A0301, 7, (ALL_LANES << 1) | 1)
-        self.assertEqual(configuration.noise_scale, (0x34, 0x12))
-        self.assertEqual(configuration.amp_prior, (5, 0x15, 0x2A, 0x3F))
-        self.assertEqual(configuration.trans_prior, (1, 3, 10, 31))
-        self.assertEqual(configuration.warmup, 16)
-        self.assertEqual(configuration.lane_enable, ALL_LANES)
-        self.assertEqual(model.stored_warmup(200), 128)
-        self.assertEqual(Configuration.from_registers(*configuration.registers().values()), configuration)
-        self.assertEqual(model.DEFAULT_CONFIGURATION.registers(),
-                         {"NOISE_SCALE": 0x4040, "AMP_PRIOR": 0, "TRANS_PRIOR": 0, "WARMUP": 128,
-                          "LANE_ENABLE": ALL_LANES})
+        for config, lanes in model.SUBSYSTEM_LANES.items():
+            with self.subTest(config=config):
+                all_lanes = (1 << lanes) - 1
+                configuration = Configuration.from_registers(lanes, 0x1234, 0x3F2A1505, 0x1F0A0301, 7,
+                                                             (all_lanes << 1) | 1)
+                self.assertEqual(configuration.noise_scale, (0x34, 0x12))
+                self.assertEqual(configuration.amp_prior, (5, 0x15, 0x2A, 0x3F))
+                self.assertEqual(configuration.trans_prior, (1, 3, 10, 31))
+                self.assertEqual(configuration.warmup, 16)
+                self.assertEqual(configuration.lane_enable, all_lanes)
+                self.assertEqual(model.stored_warmup(200), 128)
+                self.assertEqual(Configuration.from_registers(lanes, *configuration.registers().values()),
+                                 configuration)
+                self.assertEqual(Configuration(lanes).registers(),
+                                 {"NOISE_SCALE": 0x4040, "AMP_PRIOR": 0, "TRANS_PRIOR": 0, "WARMUP": 128,
+                                  "LANE_ENABLE": all_lanes})
 
     def test_llr_word_layout(self):
         word = model.llr_word(((1, -1, 2, -2, 15, -16), (0, 0, 0, 0, 0, -1)))
@@ -397,12 +410,13 @@ class PortTest(unittest.TestCase):
 
 class VectorFileTest(unittest.TestCase):
     def test_committed_vectors_match_their_generator(self):
-        for name in gen_vectors.VECTOR_SETS:
-            contents = gen_vectors.files(name)[0]
-            for file_name, text in contents.items():
-                path = gen_vectors.CASES / file_name
-                self.assertTrue(path.is_file(), f"{path} is missing")
-                self.assertTrue(path.read_text() == text, f"{path} differs from model/gen_vectors.py")
+        for config, lanes in model.SUBSYSTEM_LANES.items():
+            for name in gen_vectors.VECTOR_SETS:
+                contents = gen_vectors.files(name, lanes)[0]
+                for file_name, text in contents.items():
+                    path = gen_vectors.CASES / gen_vectors.FOLDERS[config] / file_name
+                    self.assertTrue(path.is_file(), f"{path} is missing")
+                    self.assertTrue(path.read_text() == text, f"{path} differs from model/gen_vectors.py")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,12 @@
 `timescale 1ns/1ps
 
+`include "sdm_config.svh"
+
 module frombork_sdm_tb;
   import sdm_pkg::*;
+
+  // each configuration's vectors, generated for its lane count
+  localparam string CASES = TOTAL_LANES == 16 ? "tests/cases/lanes16/" : "tests/cases/";
 
   localparam int STIMULUS_WIDTH = TOTAL_LANES * (SYMBOL_WIDTH + 2);
   localparam int EXPECTED_WIDTH = TOTAL_LANES * (LLR_WORD_WIDTH + 2 + WINDOW_INDEX_WIDTH);
@@ -128,7 +133,7 @@ module frombork_sdm_tb;
 
   assign ahb_ready = dut_data_phase ? ahb_readyout : other_ready;
 
-  frombork_sdm dut (
+  `SDM_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .sym_data(sym_data),
@@ -989,7 +994,7 @@ module frombork_sdm_tb;
     if (test_name == "ahb") begin
       build_ahb_plan();
     end else begin
-      path = {"tests/cases/", test_name};
+      path = {CASES, test_name};
       $readmemh({path, "_plan.hex"}, plan_memory);
       $readmemh({path, "_flags.hex"}, flag_memory);
       $readmemh({path, "_alternate.hex"}, alternate_memory);

@@ -1,12 +1,12 @@
 #!/bin/bash
 # Four-state simulation of the whole subsystem with unknown memory contents. Optional arguments name another RTL
-# directory and another memory model directory with the same files.
+# directory and another memory model directory with the same files. The configuration is CONFIG (8lane or 16lane),
+# else the TOP and RTL_DEFINES that the Makefile exports, else 8lane.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 rtl="${1:-rtl}"
 models="${2:-tb/models}"
-build="${FOURSTATE_BUILD:-build/fourstate}"
 cell_models="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 export TMPDIR=/tmp
 
@@ -16,15 +16,44 @@ fail() {
   exit 1
 }
 
+# configuration
+case "${CONFIG:-}" in
+  8lane)
+    top=frombork_sdm
+    defines=()
+    ;;
+  16lane)
+    top=frombork_sdm_16lane
+    defines=(SDM_TWO_LANES)
+    ;;
+  "")
+    top="${TOP:-frombork_sdm}"
+    read -r -a defines <<< "${RTL_DEFINES:-}"
+    ;;
+  *)
+    fail "CONFIG is 8lane or 16lane, not $CONFIG"
+    ;;
+esac
+[ -z "${TOP:-}" ] || [ "$TOP" = "$top" ] || fail "CONFIG $CONFIG does not build TOP $TOP"
+build="${FOURSTATE_BUILD:-build/fourstate/$top}"
+slang_defines=()
+iverilog_defines=()
+for define in "${defines[@]}"; do
+  slang_defines+=(-D "$define")
+  iverilog_defines+=("-D$define")
+done
+echo "four-state simulation of $top${defines[*]:+ with ${defines[*]}}"
+
 for tool in yosys iverilog vvp; do
   command -v "$tool" >/dev/null || fail "missing tool: $tool"
 done
 [ -f "$cell_models" ] || fail "missing cell models: $cell_models"
 [ -f "$rtl/frombork_sdm.sv" ] || fail "missing $rtl/frombork_sdm.sv"
+[ -f "$rtl/sdm_config.svh" ] || fail "missing $rtl/sdm_config.svh"
 [ -f "$models/sdm_fault_pkg.sv" ] || fail "missing $models/sdm_fault_pkg.sv"
 
 mkdir -p "$build"
-rm -f "$build/frombork_sdm.v" "$build/fourstate.vvp" "$build/fourstate.log"
+rm -f "$build/$top.v" "$build/fourstate.vvp" "$build/fourstate.log"
 
 rtl_files=("$rtl/sdm_pkg.sv")
 for file in "$rtl"/*.sv; do
@@ -34,8 +63,8 @@ done
 # Icarus does not take the RTL's unpacked array ports, so the RTL is elaborated to plain Verilog first. proc turns
 # every if and case into multiplexers, which propagate an unknown select at least as far as the RTL would.
 yosys -q -l "$build/elaborate.log" -p "read_verilog tests/fourstate/blackboxes.v; \
-  read_slang ${rtl_files[*]} --top frombork_sdm; hierarchy -top frombork_sdm; proc; opt_clean; \
-  write_verilog -noattr $build/frombork_sdm.v" > /dev/null 2>&1 || { tail -20 "$build/elaborate.log"; fail "elaboration failed"; }
+  read_slang ${slang_defines[*]} -I $rtl ${rtl_files[*]} --top $top; hierarchy -top $top; proc; opt_clean; \
+  write_verilog -noattr $build/$top.v" > /dev/null 2>&1 || { tail -20 "$build/elaborate.log"; fail "elaboration failed"; }
 
 model_files=("$models/sdm_fault_pkg.sv")
 for file in "$models"/*.sv; do
@@ -43,8 +72,9 @@ for file in "$models"/*.sv; do
 done
 
 # the kit's cell file is read as a library, so only the clock gate cell is taken from it
-if ! iverilog -g2012 -o "$build/fourstate.vvp" -s sdm_fourstate_tb -l "$cell_models" "$rtl/sdm_pkg.sv" \
-    "$build/frombork_sdm.v" "${model_files[@]}" tests/fourstate/sdm_fourstate_tb.sv > "$build/compile.log" 2>&1; then
+if ! iverilog -g2012 "${iverilog_defines[@]}" -I "$rtl" -o "$build/fourstate.vvp" -s sdm_fourstate_tb \
+    -l "$cell_models" "$rtl/sdm_pkg.sv" "$build/$top.v" "${model_files[@]}" tests/fourstate/sdm_fourstate_tb.sv \
+    > "$build/compile.log" 2>&1; then
   grep -v "sorry: ifnone with an edge-sensitive path" "$build/compile.log" | tail -20
   fail "compilation failed"
 fi

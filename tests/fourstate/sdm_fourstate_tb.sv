@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "sdm_config.svh"
+
 module sdm_fourstate_tb;
   import sdm_pkg::*;
 
@@ -33,7 +35,7 @@ module sdm_fourstate_tb;
   logic [31:0] ahb_rdata;
   logic [63:0] scan_out;
 
-  frombork_sdm dut (
+  `SDM_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .sym_data(sym_data),
