@@ -1,18 +1,20 @@
 Frombork-SDM specification
 ==========================
 
-Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. It takes eight lanes of 4D symbols, one
-symbol a lane a cycle at 800 MHz, and returns twelve 5-bit LLRs for every symbol, 96 LLRs a cycle. Each polarization
+Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. It takes eight or sixteen lanes of 4D symbols,
+one symbol a lane a cycle at 800 MHz, and returns twelve 5-bit LLRs for every symbol, 96 or 192 LLRs a cycle. Each polarization
 carries probabilistically shaped 64-QAM whose two quadrant bits are coded differentially, because carrier recovery leaves
 a four-fold phase ambiguity. The quadrant bits are decoded by a sliding-window max-log forward-backward recursion over
 the four quadrant-rotation states of each polarization. The amplitude bits are taken from the branch metrics.
 
-The subsystem is built in ASAP7 as eight copies of one hardened partition, ``sdm_partition`` (instances ``u_part0`` to
-``u_part7``), on either side of a vertical spine that forms the top level, ``frombork_sdm``. Each partition serves
-``LANES`` lanes and holds ``4 + LANES`` SRAMs. ``LANES`` is set in the package ``sdm_pkg`` to 1, which brings the
-subsystem nearest the planned total of about 228,000 cells (see 'Sizes and margins'), so the subsystem has 8 lanes and
-40 SRAMs. The function below holds for ``LANES`` = 2 as well, with 16 lanes and 48 SRAMs, and the testbench passes there
-on RTL (``tests/lanes2/run.sh``, run 12), but the layout, its timing and its sign-off are built and checked at 1 only.
+The subsystem is built in ASAP7 as eight copies of one hardened partition (instances ``u_part0`` to ``u_part7``), on
+either side of a vertical spine that forms the top level. Each partition serves ``LANES`` lanes and holds ``4 + LANES``
+SRAMs. Two configurations are built from the same RTL. Release 1.x has ``LANES`` = 1, the setting nearest the planned
+total of about 228,000 cells (see 'Sizes and margins'), with the levels ``sdm_partition`` and ``frombork_sdm``, 8 lanes
+and 40 SRAMs. The 16-lane derivative has ``LANES`` = 2, with the levels ``sdm_partition_2lane`` and
+``frombork_sdm_16lane``, 16 lanes, 48 SRAMs and 192 LLRs a cycle. ``rtl/sdm_config.svh`` sets ``LANES`` and the level
+names from the define ``SDM_TWO_LANES``, which only the derivative's design descriptions and builds give
+(``make CONFIG=16lane``). Everything below holds for both, with widths and counts that follow ``LANES``.
 The spine holds lane distribution and collection, the AHB-Lite register file, the configuration transfer, the memory
 BIST controller, reset synchronizers and scan access. The ports and registers are listed in the Frombork-SDM interface description.
 

@@ -92,15 +92,14 @@ top is built, then the top's `signoff run` and own checks (`flow/check_targets.t
 BIST simulations (`make flat-sim`), and last the IR split (`flow/check_ir_split.py`). It prints every verdict and fails
 if any failed. It took 105 minutes on 8 threads (run 26). `make signoff RECORD=1` writes both levels' figures to
 `runs/signoff.csv`. `make handoff` writes the hand-off views (below), `make pin-order` both levels' routed pin orders
-to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`. `tests/lanes2/run.sh` runs the bench at
-`LANES` = 2 on a copy of the RTL.
+to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `doc/` | specification, interface description (ports, registers, outcomes where requests meet), design review |
-| `rtl/` | SystemVerilog, one module a file; `sdm_pkg.sv` holds `LANES` |
+| `rtl/` | SystemVerilog, one module a file; `sdm_config.svh` sets `LANES` and the level names by configuration |
 | `model/` | bit-exact reference model, its self-tests and the generator of the workload and edges vectors |
 | `tb/` | top-level testbench, the flat benches (`tb/flat/`), the project's SRAM models with their fault-injection hook |
 | `tests/` | generated vectors (`tests/cases/`, with their generators), scenario generator, four-state simulation, flat simulations |
