@@ -68,7 +68,11 @@ repair_timing -setup -skip_pin_swap
 # extraction read +2.3 ps after the reroute and sign-off's -0.5 ps on a path out of a partition
 # (run 24 trial), so the top repairs to 8 ps, as the tree and global route stages do, which 45
 # endpoints of that routed top needed
-if {$design eq $partition_name} {
+# the 2-lane partition's reroute below moved its hold at ff by up to 0.7 ps after a repair to 0
+# (run 30), so that partition repairs to 4 ps; the 1-lane partition keeps its released setting
+if {$design eq "sdm_partition_2lane"} {
+  repair_hold -hold_margin 4 -max_buffer_percent 10
+} elseif {$design eq $partition_name} {
   repair_hold -max_buffer_percent 10
 } else {
   repair_hold -hold_margin 8 -max_buffer_percent 10
