@@ -2,11 +2,20 @@ Frombork-SDM integration
 ========================
 
 Frombork-SDM is delivered to the chip as one hard macro, ``frombork_sdm``, which holds eight instances of the hardened
-partition ``sdm_partition`` around its spine. The ports and registers are described in the Frombork-SDM interface
-description, and the function and timing behind them in the Frombork-SDM specification.
+partition ``sdm_partition`` around its spine. The 16-lane derivative is a second hard macro from the same RTL,
+``frombork_sdm_16lane``, which holds eight instances of ``sdm_partition_2lane``, a partition that serves two lanes and
+holds six memories. The ports and registers of both are described in the Frombork-SDM interface description, and the
+function and timing behind them in the Frombork-SDM specification. Where the derivative differs, its figures are given
+beside those of ``frombork_sdm``.
 
 Each figure names the run that made it. Run 26 is the last ``make signoff`` from a clean checkout (commit 9c9a7f2),
 earlier runs are named where a figure comes from them.
+
+The derivative is not signed off. Its partition was routed and taken through its ECO in run 30, and its top was built
+up to its clock tree in run 31, with the views of run 30's partition. The derivative's measured figures come from
+these two runs. Its top has not been routed, so its hand-off views, the insertion delays at the top, its timing, IR
+drop and power, the check of the bands in its stream, and its flat scan and memory BIST simulations are not yet
+available.
 
 Views
 -----
@@ -47,23 +56,36 @@ The abstract of the partition is the one the top was built with (``flow/views.tc
 without a layout in the stream, so a merged GDS of the chip has empty cells ``fakeram7_128x64`` and
 ``fakeregfile_128x64``, 40 instances in all.
 
+The derivative's views come from ``make handoff CONFIG=16lane`` once its top is routed, and have not been written. Its
+top of run 31 was built with the partition's abstract and timing models that ``flow/views.tcl`` wrote from run 30's
+routed partition, with the partition's eight M6 bands open. A merged GDS of the derivative has 48 empty memory cells,
+32 ``fakeram7_128x64`` and 16 ``fakeregfile_128x64``.
+
 Outline and orientation
 -----------------------
 
-================================ =========================================================================================
-item                             value
-================================ =========================================================================================
-outline                          297.216 x 447.12 um, the die area of the routed top (run 20)
-orientation                      ``R0``, symbols in at the north edge and LLRs out at the south edge
-origin                           on a multiple of 1.728 um in x, where the site and the vertical tracks meet again, and of
-                                 8.64 um in y, where the rows and the M4 and M6 tracks meet again
-routing layers used by the macro signals on M1 to M7, supplies on M1, M2 and M5 to M9
-partitions                       two columns of four rows, 126.144 x 97.2 um each, the east column mirrored
-================================ =========================================================================================
+================================ ============================================ ============================================
+item                             ``frombork_sdm``                             ``frombork_sdm_16lane``
+================================ ============================================ ============================================
+outline                          297.216 x 447.12 um, the die area of the     364.608 x 549.18 um, the die area of the
+                                 routed top (run 20)                          floorplan (run 31)
+orientation                      ``R0``, symbols in at the north edge and     the same
+                                 LLRs out at the south edge
+origin                           on a multiple of 1.728 um in x, where the    the same
+                                 site and the vertical tracks meet again,
+                                 and of 8.64 um in y, where the rows and the
+                                 M4 and M6 tracks meet again
+routing layers used by the macro signals on M1 to M7, supplies on M1, M2 and  the same settings; the supplies are built
+                                 M5 to M9                                     (run 31), the signals not yet routed
+partitions                       two columns of four rows, 126.144 x 97.2 um  the same arrangement, 157.248 x 121.5 um
+                                 each, the east column mirrored               each (run 30), with channels of 8.1 um
+                                                                              between the rows and a spine of 45.79 um
+                                                                              (run 31)
+================================ ============================================ ============================================
 
-Only ``R0`` has been built and checked. A mirror about the y axis (``MY``) keeps the bands, the edges and, since the
-width is a multiple of 1.728 um, the tracks, but it reverses the pin order along both edges and has not been checked.
-Any rotation would turn the M6 bands across the chip buses.
+Only ``R0`` has been built and checked. A mirror about the y axis (``MY``) keeps the bands, the edges and, since
+either width is a multiple of 1.728 um, the tracks, but it reverses the pin order along both edges and has not been
+checked. Any rotation would turn the M6 bands across the chip buses.
 
 Pins
 ----
@@ -97,6 +119,29 @@ The even lanes are served by the west column and the odd lanes by the east colum
 partitions that use it. The position and layer of every pin are in ``frombork_sdm_pin_order.txt``, written by
 ``flow/pin_order.tcl``; both levels' pin orders from run 20 are kept in ``doc/handoff/``.
 
+The derivative has the same pin depth and the same order, with 707 signal pins on the north edge and 1,120 on the
+south edge, 914 of them on M5 and 913 on M7. Partition ``p`` serves lanes ``2p`` and ``2p + 1``, so the west column
+serves lanes 0, 1, 4, 5, 8, 9, 12 and 13 and the east column the other eight. The positions below are those of run
+31's top after its clock tree, as ``flow/top_pins.tcl`` placed them. Its pin order file is written once the top is
+routed.
+
+===== ===================================================================== ===================
+edge  pins of ``frombork_sdm_16lane``, west to east                         x (um)
+===== ===================================================================== ===================
+north symbols of lanes 0, 1, 4, 5, 8, 9, 12 and 13 (each ``sym_data``,      3.180 to 124.368
+      then ``sym_valid`` and ``sym_start``)
+north ``core_clk``                                                          124.908
+north ``core_rst_n``, ``hclk``, ``hresetn``                                 125.484 to 126.444
+north the ``ahb_`` pins, in the order of the table above                    126.864 to 173.676
+north ``scan_en``, ``test_mode``                                            174.096 to 174.636
+north ``scan_in[0]`` to ``scan_in[63]``                                     175.212 to 207.084
+north ``scan_out[0]`` to ``scan_out[63]``                                   207.660 to 239.568
+north symbols of lanes 2, 3, 6, 7, 10, 11, 14 and 15                        240.108 to 361.296
+south LLRs of lanes 0, 1, 4, 5, 8, 9, 12 and 13 (each ``llr_data``, then    3.180 to 182.124
+      ``llr_valid``, ``llr_start`` and ``llr_window``)
+south LLRs of lanes 2, 3, 6, 7, 10, 11, 14 and 15                           182.352 to 361.296
+===== ===================================================================== ===================
+
 M6 bands for chip buses
 -----------------------
 
@@ -118,18 +163,35 @@ The heights are those of the top's abstract from the routed top of run 20, and `
 bands free of metal in the top's stream of run 20. A chip bus in a band must stay on M6 across the whole macro, since
 M5 below the bands and M7 above them are blocked.
 
+The derivative's partition has eight bands, each 5.056 um high (79 M6 tracks), which repeat every 15.168 or 15.232 um
+within a row of partitions, 32 bands in all. The table gives them as the M6 obstructions of run 31's top, which
+``flow/top_floorplan.tcl`` carries from the partition across the die and which the top's abstract leaves open.
+``flow/check_bands.py`` found the partition's eight bands free of metal in the partition's stream of run 30. The
+check of the top's stream waits for the routed top.
+
+====== ===========================================================================================================
+row    band bottoms in ``frombork_sdm_16lane``, y in um from the macro's origin (each band is 5.056 um high)
+====== ===========================================================================================================
+0      413.296, 428.464, 443.696, 458.864, 474.032, 489.264, 504.432, 519.600
+1      283.696, 298.864, 314.096, 329.264, 344.432, 359.664, 374.832, 390.000
+2      154.096, 169.264, 184.496, 199.664, 214.832, 230.064, 245.232, 260.400
+3      24.496, 39.664, 54.896, 70.064, 85.232, 100.464, 115.632, 130.800
+====== ===========================================================================================================
+
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9 only. Each has 27 straps 1.6 um wide that run the full height of the macro, from y =
-2.151 um to 444.969 um, on a pitch of 10.8 um (run 20). The chip's supply joins these straps.
+2.151 um to 444.969 um, on a pitch of 10.8 um (run 20). The chip's supply joins these straps. In the derivative each
+has 33 such straps, from y = 2.151 um to 547.029 um, in the grid of run 31, which the same script builds.
 
-====== ======================================================================================================
-net    left edges of the M9 straps, x in um
-====== ======================================================================================================
-VDD    10.76 + 10.8 k, for k = 0 to 26 (the last at 291.56)
-VSS    5.36 + 10.8 k, for k = 0 to 26 (the last at 286.16)
-====== ======================================================================================================
+====== ===================================================== =====================================================
+net    left edges of the M9 straps in ``frombork_sdm``,       left edges in ``frombork_sdm_16lane``, x in um
+       x in um
+====== ===================================================== =====================================================
+VDD    10.76 + 10.8 k, for k = 0 to 26 (the last at 291.56)   10.76 + 10.8 k, for k = 0 to 32 (the last at 356.36)
+VSS    5.36 + 10.8 k, for k = 0 to 26 (the last at 286.16)    5.36 + 10.8 k, for k = 0 to 32 (the last at 350.96)
+====== ===================================================== =====================================================
 
 The specification shares the static IR-drop limit of 3% as 1.5% within the partition and 1.5% at the top, so the
 chip's own grid must deliver the supply at the M9 pins within its own budget on top of these.
@@ -144,6 +206,11 @@ static IR drop at the top, VDD and VSS         0.57% and 0.47% (run 26), at SS w
                                                run's 42.4 mW
 static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 20)
 ============================================== ====================================================================
+
+No IR-drop analysis has been run on either level of the derivative. To size its grids, the specification bounds the
+top's drop at 0.26% of the supply, with about 93 mA a partition estimated from run 26's power (Frombork-SDM
+specification, 'Power grids at two lanes'). That bound is an estimate and not a measurement, and the partition's own
+drop is still to be measured.
 
 Power
 -----
@@ -179,6 +246,12 @@ and then on the top. The top's run at TT counts the partitions with nothing, bec
 only from a passing run of that block, so the total adds the partition's own TT figure eight times to the spine's. Run
 at SS, the same configurations give run 26's 42.4 mW for the partition and 9.5 mW for the spine.
 
+The derivative's power has not been measured, because ``make power CONFIG=16lane`` needs the routed top. To size the
+power grids, the specification estimates about 59 mW a partition at SS, 18.8 mW in its cells (run 26's partition
+scaled by the placed cells) and 40.0 mW in its six memories, and about 17 mW in the spine's cells (run 26's spine
+scaled by the flops), which gives about 770 mA on each rail of the top (Frombork-SDM specification, 'Power grids at two
+lanes'). These estimates serve the grid and do not stand for the derivative's power.
+
 Clocks
 ------
 
@@ -199,6 +272,24 @@ in the north band. The insertion delays are the mean arrival at the registers, f
 clocks and extracted parasitics. Each hand-off SDC gives them in a comment, and ``frombork_sdm_CORNER.latency`` gives
 the late arrival with its spread at each corner.
 
+The derivative's clocks enter at the same edge and on the same layers, ``core_clk`` at x = 124.908 um and ``hclk`` at
+x = 125.904 um (run 31). The insertion delays at its top need the routed top and are not yet available.
+
+================================ ========================================================================================
+clock in ``frombork_sdm_16lane`` insertion delay at the registers, SS / TT / FF
+================================ ========================================================================================
+``core_clk``, spine's registers  not yet available
+``core_clk``, partitions'        the arrival at the partition's clock pin plus 267.0 / 206.5 / 172.6 ps inside it
+registers                        (run 30, by the method of the partition's views)
+``hclk``                         not yet available
+================================ ========================================================================================
+
+The partition's figure is the one that ``flow/views.tcl`` writes with the partition's views and that the top's trunk is
+balanced against. It is not the hand-off SDC's mean arrival of the table above: by the views' method, run 26's 8-lane
+partition reads 230.9 / 176.2 / 145.7 ps. At the clock tree of run 31, with placement parasitics, the spine's
+``core_clk`` registers read 651.1 ps at SS and 418.0 ps at FF on average, and the partitions' registers 639.7 and 428.3
+ps. These are estimates from a top that is not routed, and the hand-off figures replace them.
+
 Setup uncertainty is 25 ps and hold uncertainty 10 ps in every mode, with 5% on-chip variation on cells and nets and
 10% on the memories, which have only a typical view.
 
@@ -208,7 +299,8 @@ partition's derates, while a hold check needs the earliest path with the early d
 of runs 22 to 26 read, for each of the 75 outputs with a setup path in func (all but the seven scan outputs), the
 earliest arrival with the early derate against the latest without derates: 0.902 to 0.912 of it at FF and 0.899 to
 0.910 at TT. The derate matches nothing when the top is read flat with the partitions' netlists, where the cells' own
-derates hold.
+derates hold. The derivative's top gives its partitions' views the same derate. The probe of the 2-lane partition's
+views is part of its own sign-off, whose result is not yet available.
 
 Port budgets
 ------------
@@ -258,6 +350,10 @@ mbist   0               0             the BIST controller's ``bist_mode`` regist
 shift   1               1             --
 ======= =============== ============= ==================================================================
 
+The derivative's top reads the same constraint files, ``constraints/frombork_sdm.sdc`` and
+``constraints/frombork_sdm_scan.sdc``, so its budgets, modes, input driver and output load are those above, on its
+wider lane buses. Its reference pins are named in its hand-off SDC, which is written with its other views.
+
 Resets
 ------
 
@@ -287,6 +383,9 @@ Every ``llr_`` output is 0 from the 24th ``core_clk`` edge after ``core_rst_n`` 
 valid LLR after the reset. A transfer whose address phase was taken before ``hresetn`` is sampled low is completed, so
 the bus must finish it.
 
+The derivative has the same resets, minimum lengths and power-up procedure, since the Frombork-SDM interface
+description gives the same ports, registers and outcomes for both configurations.
+
 Scan
 ----
 
@@ -294,22 +393,26 @@ Scan uses muxed scan flops (``SDFH``) in 64 chains, each with its own ``scan_in`
 ``test_mode`` and ``scan_en`` are 1, and both clocks run at the shift period of 10 ns (100 MHz). ``test_mode`` at 1
 also opens the clock gates.
 
-=============================== ========== ========================== ===========================================
-chains                          clock      flops                      polarity
-=============================== ========== ========================== ===========================================
-``7p`` and ``7p + 3`` (p = 0    core_clk   572                        non-inverting
+=============================== ========== ==================== =============================== ===============
+chains                          clock      flops in             flops in                        polarity
+                                           ``frombork_sdm``     ``frombork_sdm_16lane``
+=============================== ========== ==================== =============================== ===============
+``7p`` and ``7p + 3`` (p = 0    core_clk   572                  896 (run 30)                    non-inverting
 to 7, partition ``u_part p``)
-``7p + 1``, ``7p + 2``,         core_clk   573                        inverting
+``7p + 1``, ``7p + 2``,         core_clk   573                  897 (run 30)                    inverting
 ``7p + 4`` to ``7p + 6``
-56 and 59 (top)                 core_clk   488                        non-inverting
-57, 58 and 60 to 62 (top)       core_clk   489                        inverting
-63 (top)                        hclk       227                        inverting
-=============================== ========== ========================== ===========================================
+56 and 59 (top)                 core_clk   488                  896 (run 31)                    non-inverting
+57, 58 and 60 to 62 (top)       core_clk   489                  897 (run 31)                    inverting
+63 (top)                        hclk       227                  251 (run 31)                    inverting
+=============================== ========== ==================== =============================== ===============
 
 Every scan flop passes its inverted output to the next, so a chain of odd length inverts the data between ``scan_in``
 and ``scan_out``. There are 35,720 scan flops, and the longest chain has 573, against the specification's limit of
 1,200 (run 20). A chain never mixes clock domains or ends on a synchronizer's first stage. Shifting every chain through
 the flat netlists passed in run 20. Shift is the only test mode that is timed, so capture at speed is not signed off.
+
+The derivative has 56,744 scan flops on the same 64 chains, and its longest chain has 897, against the same limit.
+Its chains follow the same rules, and its flat shift simulation needs the routed top and has not been run.
 
 Memory BIST
 -----------
@@ -342,6 +445,22 @@ k = 0 to 3       for m < 32,    128 x 64
 Partition ``p`` is ``u_part0`` to ``u_part7``, so memories 0 to 39 cover the 8 partitions with 4 banks and one
 forward-metric memory each.
 
+In the derivative, partition ``p`` holds memories ``6p`` to ``6p + 5``, 48 in all, so ``BIST_FAIL1`` holds memories 32
+to 47 in bits 15:0. The metric memory of the partition's lane ``l`` serves lane ``2p + l`` of the subsystem.
+
+================ ============== ================================ ==================================================
+memory ``m``     register, bit  macro                            instance in ``frombork_sdm_16lane``
+================ ============== ================================ ==================================================
+``6p + k``,      as above       ``fakeram7_128x64``, single-port ``u_part p/g_bank[k].u_bank.u_macro``
+k = 0 to 3                      128 x 64
+``6p + 4 + l``,  as above       ``fakeregfile_128x64``, two-port ``u_part p/g_lane[l].u_lane.u_metric_ram.u_macro``
+l = 0 and 1                     128 x 64
+================ ============== ================================ ==================================================
+
+The derivative's controller runs the same March C- on all 48 memories at once, so a run takes as many cycles as above
+(Frombork-SDM specification, 'Two lanes a partition'). Its flat memory BIST simulation needs the routed top and has not
+been run.
+
 Estimates
 ---------
 
@@ -353,10 +472,20 @@ The memories have only a typical timing view and an estimated power, so these fi
 * the memories' power, 3 mW a single-port and 5 mW a two-port memory at full access from the specification, and with
   it the power and IR-drop figures above
 
+The derivative's power and IR-drop figures in these notes are the specification's sizing estimates from run 26, not
+analyses of the derivative. Its insertion delays at the clock tree of run 31 rest on placement parasitics.
+
 Open items
 ----------
 
-* The macro is signed off (release 1.1, run 26); its hold at FF passes by 3.8 ps.
+* ``frombork_sdm`` is signed off (release 1.1, run 26); its hold at FF passes by 3.8 ps.
+* ``frombork_sdm_16lane`` is not signed off. Its top is built up to its clock tree (run 31). Its routing, ECO and
+  sign-off, flat timing, the flat scan and memory BIST simulations, the band check of its stream, its IR drop and
+  power, and its hand-off views and pin order follow from the routed top, and give the figures that these notes leave
+  open for it.
+* The derivative's partition has only the figures of its own ECO (run 30): setup +11.4 ps at SS and hold +2.4 ps at
+  FF, from the ECO's own extraction. Its sign-off result and the slack of its memory paths in functional mode are not
+  yet available.
 * Capture at speed has no timing mode.
 * The memories have no layout in the stream and only a typical timing view.
 * Placement other than ``R0`` has not been checked.
