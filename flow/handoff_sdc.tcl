@@ -34,7 +34,7 @@ foreach command $sdc_commands {
 # constraints as sign-off reads them, sourced rather than read, so that each command keeps its line
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-set sdc_files [lmap file [list constraints/$design.sdc constraints/${design}_scan.sdc] {file normalize $file}]
+set sdc_files [lmap file [list constraints/$constraint_name.sdc constraints/${constraint_name}_scan.sdc] {file normalize $file}]
 foreach file $sdc_files {
   source $file
 }
@@ -203,7 +203,7 @@ foreach clock [all_clocks] {
 
 # output
 set handle [open $sdc_out w]
-puts $handle "# $design, mode $mode: written by flow/handoff_sdc.tcl from constraints/$design.sdc and constraints/${design}_scan.sdc on the routed database"
+puts $handle "# $design, mode $mode: written by flow/handoff_sdc.tcl from constraints/$constraint_name.sdc and constraints/${constraint_name}_scan.sdc on the routed database"
 puts $handle "# times in ps and loads in fF, the units of the kit's liberty"
 set written {}
 set position {}
