@@ -694,24 +694,28 @@ The partition's height of 121.5 um gives a row pitch of 129.6 um and channels of
 after synthesis and about 2,800 um2 with the scan flops, so half of them at 50% still fit the smallest band of 15 um,
 and the bands stay at 17.28 um. Four rows, two bands and the 2.16 um margins give 4.32 + 2 x 17.28 + 4 x 129.6 - 8.1 =
 549.18 um. Two partitions, the spine of about 40 um and the margins give 358.816 um, rounded up to a multiple of 1.728
-um, 359.424 um, with a spine of 40.608 um. The first die is therefore 359.424 x 549.18 um. The top's floorplan stops
-when a channel between the rows would exceed 10 um.
+um, 359.424 um, with a spine of 40.608 um. The mirrored east column's pin edge then lies 0.516 um into one of the
+global router's 0.57 um cells, so that each of its pins falls in a cell wholly inside the partition, whose edge toward
+the spine passes one wire, and the trial top of run 29 overflowed by 613 on M6 along that edge. The spine therefore
+widens in 1.728 um steps until the edge lies within the first 0.37 um of a cell: three steps, a spine of 45.79 um and a
+die of 364.608 x 549.18 um (run 31). The 8-lane edge lies 0.192 um into its cell and does not move. The top's
+floorplan stops when a channel between the rows would exceed 10 um.
 
 Power grids at two lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The 2-lane partition's own sign-off run has not been made, so its current is an estimate from run 26's partition at SS
-until that run gives its own. Run 26's partition drew 42.4 mW, of which 11.8 mW in its cells and 30.6 mW in its five
-memories (each memory at what its timing view gives plus the specification's 3 or 5 mW at full access). Scaled by the
-placed cells (57,567 against 36,211) the cells draw 18.8 mW, and the six memories 40.0 mW, about 59 mW or 93 mA on each
-rail at 0.63 V. The spine's cells drew 9.5 mW at 8 lanes (run 26), and about 17 mW at 16, scaled by the flops. Each rail
-of the top then carries about 8 x 93 + 27 = 770 mA.
+The 2-lane partition was first sized from run 26's partition at SS: 42.4 mW, of which 11.8 mW in its cells and 30.6 mW
+in its five memories (each memory at what its timing view gives plus the specification's 3 or 5 mW at full access).
+Scaled by the placed cells (57,567 against 36,211) the cells draw 18.8 mW, and the six memories 40.0 mW, about 59 mW or
+93 mA on each rail at 0.63 V. The partition's own sign-off (run 30) then read 60.7 mW at SS, 20.7 mW in its cells and
+40.0 mW in its memories, 96 mA on each rail. The spine's cells drew 9.5 mW at 8 lanes (run 26), and about 17 mW at 16,
+scaled by the flops. Each rail of the top then carries about 8 x 96 + 27 = 795 mA.
 
 The partition keeps its grid, with M5 straps every 5.4 um across it and two pairs of M6 straps in each slice, 16 straps
 a net in 8 slices (12 in 6 at one lane). Its current per area falls from 5.5 to 4.9 uA/um2 (93 mA on 19,106 um2 against
 67.3 mA on 12,261 um2), the M6 straps stand closer, and each metric memory keeps a half of its own, so its drop is
-expected no higher than run 20's 1.38%, against its share of 1.5%. Only the partition's own run can confirm this, since
-its margin is small.
+expected no higher than run 20's 1.38%, against its share of 1.5%. Its own sign-off read 1.42% (8.9 mV, run 30), so the
+margin is small.
 
 At the top, the partition's 93 mA on 16 straps of 29 segments of 5.4 um gives about 0.20 mA a segment (0.24 at one
 lane). The M7, M8 and M9 straps keep their widths and pitches, so the bound of 'Top power grid' becomes the following.

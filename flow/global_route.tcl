@@ -41,22 +41,9 @@ if {$design eq $partition_name} {
   set_case_analysis 0 [get_ports test_mode]
 }
 repair_timing -setup -skip_pin_swap -repair_tns 100
-if {$design ne "frombork_sdm_16lane"} {
-  repair_hold -hold_margin 8 -max_buffer_percent 40
-}
+repair_hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repaired.rpt
-
-# hold at the 16-lane top
-# inside the incremental router its repair legalized and rerouted after every pass, one buffer a
-# pass on 773 endpoints (about 4 minutes a pass, run 31), so it repairs on the routed estimate
-# alone and the design is routed again whole, which takes under a minute there
-if {$design eq "frombork_sdm_16lane"} {
-  estimate_parasitics -global_routing
-  repair_hold -hold_margin 8 -max_buffer_percent 40
-  detailed_placement
-  global_route -congestion_iterations 30 -congestion_report_file $out_dir/grt_congestion_repaired.rpt
-}
 check_placement -verbose
 global_connect
 

@@ -112,3 +112,71 @@ detailed route violations      0            0
 ============================== ============ ============
 
 The ECO with its full reroute took 31 minutes on 8 threads, and the stages from synthesis to the ECO about 95.
+
+Sign-off of the 2-lane partition (run 30)
+-----------------------------------------
+
+``make signoff CONFIG=16lane`` (8 threads, partition sign-off on 4 cores) ran the partition's group while the top was
+built. The sign-off command passed 27 checks and failed two:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sdm_partition_2lane (not signed off): 27 passed; failed: rtl, record
+   rtl: 2 of 6446 registers' next states differ from the RTL: g_lane[1].u_lane.recursion_pending[0],
+        g_lane[1].u_lane.recursion_restart[0]
+   record: runs/signoff.csv has no row for sdm_partition_2lane
+
+Synthesis still merges lane 1's ``recursion_top[0]`` into lane 0's, since it takes only the shared window parity and
+``warmup_top``, so lane 1's restart flops read lane 0's flop and their next states cannot be matched to the RTL's flop
+by flop (``equiv`` passed). The ``keep`` on a block does not reach the flops of an unpacked array: two trials, with
+``recursion_top`` in the kept parity block and in a kept block of its own, still merged it, and both changed the
+1-lane netlist after synthesis (31,152 and 31,196 cells against 31,060), so neither was taken. The record row waits
+for the closing run. Both stay in ``signoff/pending``.
+
+============================== =================== ================
+figure                         2-lane partition    limit
+============================== =================== ================
+setup slack, SS                +11.4 ps            0
+hold slack, FF                 +2.7 ps             0
+hold slack, TT                 +9.4 ps             0
+static IR drop                 1.42% (8.9 mV)      1.5%
+power at SS                    60.7 mW             --
+cells (logic)                  54,820              120,000
+die                            157.248 x 121.5 um  (own check)
+SRAM paths in func             +723.7 ps worst     63 ps
+M6 bands                       8 of 8 clear        --
+============================== =================== ================
+
+The own checks passed for targets, SRAM slack and bands. The views probe, new in this job, failed at SS:
+
+.. code-block:: text
+
+   probe_views: sdm_partition_2lane SS, 153 outputs: ratio 0.891 (scan_out[4] fall) to 0.913, the top's early derate on the views 0.895
+   probe_views: miss: scan_out[4] fall: earliest arrival 323.5 ps is 0.891 of the view's arc of 363.0 ps, below the top's derate of 0.895
+
+FF (0.903) and TT (0.898) passed. The probe also reads the views' input arcs as up to 34.3 ps optimistic at SS for
+setup (``core_rst_n``) and 23.7 ps for hold (``sym_data[37]``) against the partition's own derated timing, all of it the
+derates that ``write_timing_model`` leaves out, which the probe's tolerance admits; only flat timing covers those paths.
+
+Run 31: the 16-lane top to its global route
+-------------------------------------------
+
+The top was built on run 30's views: die 364.608 x 549.18 um with the wider spine, 707 pins on the north edge and 1,120
+on the south, 6,528 scan flops on 8 chains (251 on ``hclk``), and after its tree 21,659 logic cells with 1,003 clock and
+1,265 hold buffers, setup +187.2 ps at SS and hold -3.9 ps at FF. The tree put the spine's registers at 651.1 / 418.0 ps
+(SS / FF) and the partitions' at 639.7 / 428.3 ps, against 471.5 / 305.7 ps for the 8-lane spine.
+
+Global routing had no overflow and took 40 s, but hold read -72.4 ps at FF over 773 endpoints, nearly all of them row
+3's collection registers in the south band:
+
+.. code-block:: text
+
+    39.1    9.0   14.4  408.8 ^ wire15289/Y (BUFx16f_ASAP7_75t_SL)
+           124.8   41.1  449.9 ^ clkbuf_leaf2_108_clknet_trunk_root/A (BUFx8_ASAP7_75t_L)
+     7.6   14.5   30.8  480.7 ^ clkbuf_leaf2_108_clknet_trunk_root/Y (BUFx8_ASAP7_75t_L)
+
+A tree repeater in the spine (203, 34 um) drives ten second-level cluster buffers spread over x = 229 to 308 um along
+the south edge; at global route that net reads 41 ps of wire and a 125 ps slew, where the tree stage's estimate on M5
+had it balanced. The hold repair then added one buffer a pass and legalized after each, about 2 to 4 minutes a pass,
+inside the incremental router and, after a change that moved it out (``flow/global_route.tcl``, 16-lane top only),
+outside it too. Both runs were stopped. The top is not routed and not signed off.
