@@ -258,9 +258,12 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place_timing.rpt $(call sums,flow/picture.py)
 	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/$(PARTITION).lef)"
 
 # the routed pictures kept in doc/images, from each level's final def
-pictures: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
+.PHONY: partition-picture
+partition-picture: $(PARTITION_DIR)/final.def
 	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(PARTITION_DIR)/final.def -rd png_file=doc/images/$(PARTITION)_route.png \
 	  -rd lef_files="$(KIT_LEFS)"
+
+pictures: partition-picture $(TOP_DIR)/final.def
 	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(TOP_DIR)/final.def -rd png_file=doc/images/$(TOP)_route.png \
 	  -rd lef_files="$(KIT_LEFS) $(abspath $(PARTITION_DIR)/$(PARTITION).lef)"
 

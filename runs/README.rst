@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record here: runs 1 to 3 each have their own, runs 4 and 5 share one, runs 6
 to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, runs 11 to 16 each have their own
-(``r07`` to ``r12``), runs 17 and 18 share ``r13``, runs 19 to 21 with the release runs share ``r14``, and runs 22 to
-26 with the release runs share ``r15``.
+(``r07`` to ``r12``), runs 17 and 18 share ``r13``, runs 19 to 21 with the release runs share ``r14``, runs 22 to
+26 with the release runs share ``r15``, and runs 27 to 32, the 16-lane derivative's first runs and a check of the
+8-lane sign-off, share ``r16``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures of run 26, written by the sign-off command with ``--record``.
@@ -71,4 +72,17 @@ run what                         stage reached        WNS           TNS       ho
 26  make signoff, clean clone    both SIGNOFF PASS;   +24.6 /       0 / 0     +4.8  0        0   release 1.1; top IR 0.57%, split
     at 9c9a7f2                   release PASS at both +178.0                  /                  1.95%; 12,390 top cells, 904
                                  levels                                       +3.8               hold buffers
+27  first synthesis, 16 lanes    synthesis            not timed     not timed --    --       --  54,678 cells a 2-lane partition,
+                                                                                                 13,767 at the 16-lane top; 8-lane
+                                                                                                 netlists unchanged
+28  2-lane partition             global route         -16.0 / --    -206.6 /  -9.2  0        --  die 157.2 x 121.5 um; one flop of
+                                                                    --                           lane 0 drove both lanes
+29  16-lane top on early views   global route (trial) -- / +208.5   -- / 0    +5.9  613      --  spine 40.6 um: M6 overflow at the
+                                                                                                 east column's pin edge; none at
+                                                                                                 45.8 um
+30  2-lane partition, each       signed (FAIL: rtl,   +11.4 / --    0 / --    +2.7  0        0   63,079 placed cells, 1.42% IR,
+    lane's own control flops     record); views probe                                            60.7 mW at SS
+                                 fails at SS
+31  16-lane top                  global route         -- / +166.1   -- / 0    -72.4 0        --  21,659 top cells after the tree;
+                                 (stopped)                                                       hold repair one buffer a pass
 === ============================ ==================== ============= ========= ===== ======== === ==================================

@@ -3,64 +3,84 @@
 Frombork-SDM is the differential 4D soft demapper of a coherent optical DSP. Each lane takes one 4D symbol (four 7-bit
 soft values) a cycle at 800 MHz and returns twelve 5-bit LLRs: the two differentially coded quadrant bits of each
 polarization from a sliding-window max-log forward-backward recursion, and the four amplitude bits of each
-polarization from the branch metrics. It is built in ASAP7 as eight mirrored copies of one hardened partition,
-`sdm_partition`, around a spine, `frombork_sdm`, which holds lane distribution and collection, the AHB-Lite register
-file, the configuration transfer, the March C- memory BIST controller and scan access. With `LANES` = 1 (see below)
-the subsystem has 8 lanes, 96 LLRs a cycle and 40 SRAMs.
+polarization from the branch metrics. It is built in ASAP7 as eight mirrored copies of one hardened partition around a
+spine, which holds lane distribution and collection, the AHB-Lite register file, the configuration transfer, the March
+C- memory BIST controller and scan access. Two configurations are built from the same RTL:
+
+| configuration | levels | lanes a partition | lanes | LLRs a cycle | SRAMs |
+|---|---|---|---|---|---|
+| release 1.x (`make`, `CONFIG=8lane`) | `sdm_partition`, `frombork_sdm` | 1 | 8 | 96 | 40 |
+| 16-lane derivative (`make CONFIG=16lane`) | `sdm_partition_2lane`, `frombork_sdm_16lane` | 2 | 16 | 192 | 48 |
 
 ![routed top](doc/images/frombork_sdm_route.png)
 
 The routed top of run 26 (commit 9c9a7f2; the picture is byte for byte run 20's): eight partitions (outlined) in two columns of four rows, mirrored about
 the spine, under the top's M7 to M9 mesh, with the M6 bands kept for chip buses hatched. `doc/images/sdm_partition_route.png`
 shows the routed partition of the same run. Both are drawn by `flow/picture.py` from the level's DEF (`make pictures`).
+`doc/images/sdm_partition_2lane_route.png` shows the routed 2-lane partition of run 30 (`make CONFIG=16lane
+partition-picture`).
 
-**Status: release 1.1, signed off at both levels.** The closing `make signoff` from a clean checkout at commit
-9c9a7f2 (run 26, 105 minutes) built both levels to GDS and gave SIGNOFF PASS for the partition and for the top, with
-every own check passing: flat timing in every mode and corner, the flat scan and memory BIST simulations, and the IR
-split of both levels. `signoff run --release` then passed at each level on that build (commit 9eebc56, which adds only
-run 26's `runs/signoff.csv`). Nothing stands in `signoff/pending`. Release 1.1 takes the top from 2,938 hold buffers
-and 14,439 cells (release 1.0, run 20) to 904 and 12,390, and its hold at FF from +0.1 ps to +3.8 ps
-(`runs/r15_top_hold_buffers.rst`).
+**Status: release 1.1 is signed off at both levels; release 2.0, the 16-lane derivative, is not.** Release 1.1's
+closing `make signoff` from a clean checkout at commit 9c9a7f2 (run 26, 105 minutes) gave SIGNOFF PASS for the
+partition and for the top, with every own check passing, and `signoff run --release` passed at each level on that
+build (commit 9eebc56). The configuration change leaves the 8-lane netlists of both levels after synthesis byte for
+byte as released (run 27). Run 32, `make signoff` of the 8-lane configuration from a clean checkout at commit 080be40
+with this job's scripts, is recorded in `runs/r16_derivative.rst`.
+
+The derivative passes the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both of its levels,
+in CI beside the 8-lane levels. Its partition is routed and through its ECO (run 30): 27 of the sign-off command's
+checks pass, with setup +11.4 ps at SS, hold +2.7 ps at FF, 1.42% of static drop and DRC and LVS clean, and two fail
+(`rtl`, on two flops whose lanes share one register after synthesis, and `record`); the new views probe fails at SS.
+Its top is built to global route (run 31), where hold reads -72.4 ps at FF behind the south band's clock leaves and
+the hold repair runs one buffer a pass. Each miss stands in `signoff/pending`, and `runs/r16_derivative.rst` gives the
+diagnosis.
 
 ## Targets and results
 
-Figures from run 26 (commit 9c9a7f2) where the row names it. Rows that name run 20 give release 1.0's figures;
-run 26's partition and bench figures equal them.
+Each figure names its run: runs 20 and 26 built release 1.0 and 1.1 (commits ca67d85 and 9c9a7f2); the 16-lane
+figures come from runs 27 to 31 (`runs/r16_derivative.rst`), whose 2-lane partition was built in stages from commit
+29825b0 to commit 5e9a0bd (the sources of 5e9a0bd give the same netlist after synthesis), and from CI on a clean clone
+at commit 27a9447 (run 33). A dash is a figure not measured yet.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| LLRs per lane and cycle | at least 12 | 12 (96 LLRs a cycle over 8 lanes) | 20 |
-| lanes | 8 to 16 | 8 (`LANES` = 1); the bench also passes at 2 on RTL | 20; 12 |
-| latency, symbol in to its LLRs out | at most 560 cycles | 534 cycles | 20 |
-| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 cycles; the flat simulation passes | 20 |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 20 |
-| RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 20 |
-| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 |
-| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps (SS), hold +3.8 ps (FF) | 26 |
-| flat timing across both levels | no negative slack | setup +24.6 ps (SS), hold +3.8 ps (FF), every mode and corner | 26 |
-| static IR drop, partition | at most 1.5% | 1.38% (VDD), 1.38% (VSS) | 20 |
-| static IR drop, top | at most 1.5% | 0.57% (VDD), 0.47% (VSS), fed along the M9 straps | 26 |
-| IR drop of both levels together | at most 3% | 1.95% (VDD), 1.85% (VSS) | 26 |
-| DRC, LVS, routing | clean | 0 at both levels | 26 |
-| slew, capacitance, fanout | within the kit's limits | passed at both levels, every corner (top's worst slew 303.5 ps at SS, limit 320) | 26 |
-| clock slew at TT | at most 60 ps | partition 16.6 ps, top 19.8 ps | 26 |
-| SRAM paths in func, partition | at least 63 ps | 360.5 ps worst (estimate: typical-only SRAM views) | 20 |
-| partition outline | at most 12,300 um2, 52%, 1.3 to 1 | 126.144 x 97.2 um = 12,261 um2, 56.7% routed (51.9% at the floorplan, run 2), 1.305 | 20 |
-| SLVT share | at most 35% | 0.7% of 301,406 cells (2,107 SLVT) | 26 |
-| scan | at most 64 pairs, 1,200 flops a chain | 64 pairs, 35,720 flops, the longest chain 573; every chain shifts in the flat simulation | 20 |
-| M6 bands kept free | one third of M6 | 33.2% of the partition's height; all 24 bands clear at the top | 20 |
-| cells | about 228,000 (12,000 at the top) | partition 36,211 placed, top 12,390 (904 of them hold buffers) | 26 |
-| test command from a clean clone | aim 20 minutes | 514 s | 16 |
+| target (specification) | limit | 8 lanes (release 1.1) | run | 16 lanes (derivative) | run |
+|---|---|---|---|---|---|
+| LLRs per lane and cycle | at least 12 | 12 (96 a cycle) | 20 | 12 (192 a cycle) | 33 |
+| lanes | 8 to 16 (16 for the derivative) | 8 | 20 | 16 | 33 |
+| latency, symbol in to its LLRs out | at most 560 cycles | 534 | 20 | 534 | 33 |
+| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307; the flat simulation passes | 20 | 1,307 on RTL; flat simulation not run | 33 |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 33 | partition 90.0% / 80.0%, top 93.3% / 90.0% | 33 |
+| RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 20 | 100% / 100% at both levels | 33 |
+| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 | setup +11.4 ps (SS), hold +2.7 ps (FF) | 30 |
+| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF) | 26 | hold -72.4 ps (FF) at global route, estimate | 31 |
+| flat timing across both levels | no negative slack | setup +24.6 ps, hold +3.8 ps (FF) | 26 | -- | |
+| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.57% / 1.95% (VDD) | 20, 26 | 1.42% (VSS) / -- / -- | 30 |
+| DRC, LVS, routing | clean | 0 at both levels | 26 | 0 at the partition | 30 |
+| slew, capacitance, fanout | within the kit's limits | passed at every corner | 26 | passed at the partition | 30 |
+| clock slew at TT | at most 60 ps | partition 16.6 ps, top 19.8 ps | 26 | partition passed | 30 |
+| SRAM paths in func, partition | at least 63 ps | 360.5 ps (estimate: typical-only SRAM views) | 20 | 723.7 ps (estimate) | 30 |
+| partition outline | 52%, 1.3 to 1 (8 lanes: at most 12,300 um2) | 126.144 x 97.2 um = 12,261 um2 | 20 | 157.248 x 121.5 um = 19,106 um2, 51.9% at the floorplan, 1.30 | 30 |
+| channels between the top's rows | at most 10 um | 6.48 um | 26 | 8.1 um | 31 |
+| SLVT share | at most 35% | 0.7% | 26 | partition 0.7% of its logic cells | 30 |
+| scan | 64 pairs, 1,200 flops a chain | 35,720 flops, the longest chain 573 | 20 | 56,744 flops, the longest chain 897 (stitched, not yet shifted) | 31 |
+| M6 bands kept free | one third of M6 | 33.2%; all 24 bands clear at the top | 20 | 33.3%; all 8 clear in the partition | 30 |
+| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,079 placed, top 21,659 after its tree | 30, 31 |
+| power at the workload, SS / TT | -- | 348.7 / 368.7 mW | 26 | partition 60.7 mW at SS | 30 |
+| test command from a clean clone | aim 20 minutes | 18 minutes for both configurations together, on a loaded machine | 33 | (same run) | 33 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
 specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds run 26's figures.
 
 **RTL freeze.** The RTL was frozen at commit 43c60ef. One change followed, on a failing test: the testbench run
 `bist_restart` showed a BIST start after an AHB reset ended at once by the core's resent status, and the resent status
-now carries start toggle 0 (commit d8f8eca, the design review's T1, run 12).
+now carries start toggle 0 (commit d8f8eca, the design review's T1, run 12). For the derivative the RTL gained the
+configuration header and the levels' names (commits a989d82 and 41dece9) and a `keep` on each lane's recursion-control
+flops, which flat synthesis had shared between the two lanes (commit 29825b0, run 28); the 8-lane netlists after
+synthesis are unchanged by all three.
 
-`LANES` is 1 because the first synthesis gave 60,294 cells a partition at 2, which puts the subsystem near 492,000
-cells against the specification's total of about 228,000. At 1 it comes to about 257,000 after synthesis.
+Release 1.x has `LANES` = 1 because the first synthesis gave 60,294 cells a partition at 2, which puts the subsystem
+near 492,000 cells against the specification's total of about 228,000; at 1 it comes to about 257,000 after synthesis.
+The derivative at 2 comes to about 451,000 after synthesis (54,678 a partition, run 27), about twice that total, which
+its own cell ceilings allow.
 
 ## Using it
 
@@ -72,13 +92,17 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs the reference model's self-tests, checks that the committed vectors equal their generators' output, runs
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement with
-`make ci` (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply, and then holds the design to the floorplan and scan targets with `flow/check_targets.tcl`), runs
-`signoff run --early` on the placed partition and on the top's synthesized netlist, and runs the four-state Icarus
-simulation (`tests/fourstate/run.sh`). The steps run side by side, the top's mutants on 8 cores and the rest on 3
-beside them. From a clean clone it took 514 s on this machine (run 16, at commit 45754c5).
+It runs, for both configurations side by side, the reference model's self-tests, checks that the committed vectors of
+both equal their generators' output, runs `signoff run --only lock,design,bench,coverage,mutants` on all four levels,
+takes each partition through global placement with `make ci` (which fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply, and then holds the design to the floorplan and scan
+targets with `flow/check_targets.tcl`), runs `signoff run --early` on each placed partition and each top's synthesized
+netlist, and runs the four-state Icarus simulation of each top (`tests/fourstate/run.sh`). The tops' mutants run on 6
+cores (16 lanes) and 4 cores (8 lanes), the partitions' on 2 each, and the flow steps on 3. From a clean clone at
+commit 27a9447 it took 18 minutes, on a machine that was routing on 8 threads beside it (run 33).
+
+`CONFIG=16lane` on any target below selects the derivative; without it, make builds release 1.x's levels. Both use the
+same stage scripts and constraints, each level in its own folder under `build/`.
 
 Other targets: `make partition-place`, `make top-place`, `make check-targets`, and a target for each stage
 (`partition-synth`, ..., `partition-eco`, `top-stitch`, `top-cts`, `top-route`, `top-gds`). Each stage writes
@@ -92,7 +116,11 @@ top is built, then the top's `signoff run` and own checks (`flow/check_targets.t
 BIST simulations (`make flat-sim`), and last the IR split (`flow/check_ir_split.py`). It prints every verdict and fails
 if any failed. It took 105 minutes on 8 threads (run 26). `make signoff RECORD=1` writes both levels' figures to
 `runs/signoff.csv`. `make handoff` writes the hand-off views (below), `make pin-order` both levels' routed pin orders
-to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`.
+to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`. `make power` gives each level's power at
+SS and TT from power-only runs of the sign-off command (`signoff/power/`), split by `flow/power_split.py` into the
+partitions' cells, the memories and the spine. The partition's group also runs the views probe
+(`flow/probe_views.tcl`), which fails when the partition's timing views are more optimistic than the top's constraints
+allow.
 
 ## Layout of the repository
 
@@ -116,19 +144,42 @@ top's with the M6 bands open and its M9 supply pins), Liberty at SS, FF and TT (
 driver), the final netlist, SPEF for each corner, a plain SDC for each mode (func, mbist, shift) that reads in OpenSTA
 without the sign-off command, and the pin order. `doc/integration.rst` gives outline, pins, bands, supplies, clocks,
 port budgets, resets, scan and the memory BIST procedure. The views are built, not kept. `make handoff` ran on run
-26's databases, and each of the six SDCs read in plain `sta` with no warning (`runs/r15_top_hold_buffers.rst`).
+26's databases, and each of the six SDCs read in plain `sta` with no warning (`runs/r15_top_hold_buffers.rst`). The
+derivative's hand-off (`make handoff CONFIG=16lane`) waits for its routed top; `doc/integration.rst` describes its
+outline, pins, bands, supplies, scan and BIST map from runs 30 and 31.
 
 ## Open items
+
+The 16-lane derivative (release 2.0):
+
+* The top is built to global route only (run 31). Hold there reads -72.4 ps at FF over 773 endpoints, nearly all row
+  3's collection registers behind the south band's second-level clock clusters, whose net from the spine reads 41 ps of
+  wire and a 125 ps slew at global route against a balanced estimate at the tree; and the hold repair adds one buffer a
+  pass. The top's route, ECO, sign-off, flat timing, flat scan and BIST simulations, IR split, power, hand-off views and
+  routed picture follow from it.
+* The partition's `rtl` check: lane 1's `recursion_top[0]` is merged into lane 0's by synthesis, so two of lane 1's
+  flops read the other lane's flop (run 30). A `keep` on a block that writes an unpacked array does not reach its
+  flops, and both trials changed the 8-lane netlist, so neither was taken.
+* The views probe fails at SS on the 2-lane partition: `scan_out[4]` reads 0.891 of its view's arc against the top's
+  early derate of 0.895 on the views (run 30).
+* `runs/signoff.csv` has no rows for the derivative's levels until their closing run records them.
+* The closing runs of both configurations at a release commit, `signoff run --release` at all four levels, and the
+  2-lane partition's outline as a locked goal are still to come.
+* The views probe admits the derates that `write_timing_model` leaves out of the views' input arcs (up to 34.3 ps of
+  setup and 23.7 ps of hold at SS on the 2-lane partition); only flat timing covers those paths.
+* The top's M6 band openings stand 48 nm above the partitions' own bands, in both configurations, because the
+  partitions are placed on the row grid and the openings from the unsnapped row origin; every partition wire keeps at
+  least 0.08 um from them (run 30), so nothing is blocked, but the heights in the integration notes are the openings'.
+
+Release 1.1:
 
 * The top's hold at FF passes by 3.8 ps (run 26). The ECO repairs to 8 ps, and sign-off's extraction read a path out
   of a partition 2.8 ps below the ECO's own after its reroute (run 24); nothing but that margin covers the difference.
 * The top's 12,390 cells stand 3% over the specification's estimate of about 12,000, with 904 hold buffers (run 26),
   582 of them on the input ports, whose hold budget (`-min 0` from the register at the mean clock arrival, with no
   reconvergence credit for the reference pin) is the specification's.
-* The top's early derate of 0.895 on the partitions' views rests on `flow/probe_views.tcl` run on this partition
-  (lowest ratio 0.899 at TT); `make signoff` does not run the probe, so a changed partition needs it run again. The
-  views' setup and hold arcs at the partition's inputs were not probed; flat timing reads the paths into the
-  partitions at +23.7 ps of hold at FF (run 26).
+* The top's early derate of 0.895 on the partitions' views passes the views probe by 0.002 at SS (lowest ratio 0.897 on
+  run 26's partition); flat timing reads the paths into the partitions at +23.7 ps of hold at FF (run 26).
 * The IR split check is seen to fail on bad input but is not a planted fault: a fault run of either level cannot hold
   the other level's sign-off result.
 * `scan_in` arcs of the partition's view read about 110 ps more setup slack than flat timing (run 13); flat timing
