@@ -95,23 +95,26 @@ are derived in the specification's 'Two lanes a partition'.
 id   severity  failing case                                                   fix                                                    covered by
 ==== ========= ============================================================== ====================================================== ==================================
 D1   serious   The top stacks its rows at 8.64 x ceil((h + 4) / 8.64) um for  The partition's floorplan takes its height from the    floorplan of run 28 (121.5 um,
-               a partition h high, so its channels run from 4 to 12.64 um. A  top's row pitch, moving it to the nearer height that   channel 8.1 um, no move);
-               two-lane partition at 52% of about 20,200 um2 of core and 1.3  keeps the channel within 10 um, inside the utilization flow/top_floorplan.tcl;
-               to 1 is about 126.9 um high, which gives a pitch of 138.24 um  and aspect tolerances; the top's floorplan stops on a  check_targets at the top
-               and a channel of 11.34 um, over the 10 um limit; so does every channel over 10 um.
+               a partition h high, so its channels run from 4 to 12.64 um. A  top's row pitch, moving it to the nearer height that   channel 8.1 um, no move); the top
+               two-lane partition at 52% of about 20,200 um2 of core and 1.3  keeps the channel within 10 um, inside the utilization of run 31 (channels 8.1 um); its
+               to 1 is about 126.9 um high, which gives a pitch of 138.24 um  and aspect tolerances; the top's floorplan stops on a  floorplan stops on a channel over
+               and a channel of 11.34 um, over the 10 um limit; so does every channel over 10 um.                                    10 um (flow/top_floorplan.tcl)
                height from 125.6 to 128.2 um.
 D2   serious   The configuration registers shared by both lanes (transition   Each lane gets its own copy of the registers that feed placed timing at SS of the
-               priors into the recursion's one-cycle add and maximum, noise   a one-cycle loop or a product, loaded on the same      two-lane partition, run 28
-               scales into the branch metric product, priors into the         edge, if placed timing shows the shared ones limiting; (configuration paths into each
-               combiner) drive two datapaths about 60 um apart, about 120 ps  function and latency stay. Run 28 shows them 68.9 ps   lane)
-               of wire, in a partition that closes by 24.6 ps at one lane.    clear, so none is copied.
+               priors into the recursion's one-cycle add and maximum, noise   a one-cycle loop or a product, loaded on the same      two-lane partition, runs 28 and
+               scales into the branch metric product, priors into the         edge, if placed timing shows the shared ones limiting; 30 (configuration paths into each
+               combiner) drive two datapaths about 60 um apart, about 120 ps  function and latency stay. Run 28 shows them 68.9 ps   lane +68.9 and +71.6 ps); run 28
+               of wire, in a partition that closes by 24.6 ps at one lane.    clear, so none is copied.                              also found one lane's control
+                                                                                                                                     flops shared by synthesis, kept
+                                                                                                                                     apart since (run 30)
 D3   serious   The 16-lane top kept the one-lane top's ceiling of 24,000      The top's ceiling is 40,000, twice the corrected       first synthesis of both levels
-               cells. Run 26's top has 12,390 cells at 8 lanes, and its       estimate of about 20,000; the specification derives    (runs 27 and 28) and the
-               lane-dependent port and row-stage registers and input hold     the top's count from run 26's split into               partition's placement (run 28)
-               buffers double at 16 lanes, which gives about 18,000 to 23,000 lane-dependent and fixed parts (about 22,600).         against the derived count; the
-               cells, within 5% of that ceiling.                                                                                     top's placement to follow
+               cells. Run 26's top has 12,390 cells at 8 lanes, and its       estimate of about 20,000; the specification derives    (run 27), the partition's
+               lane-dependent port and row-stage registers and input hold     the top's count from run 26's split into               placement (run 28) and the top
+               buffers double at 16 lanes, which gives about 18,000 to 23,000 lane-dependent and fixed parts (about 22,600).         after its tree (run 31: 21,659
+               cells, within 5% of that ceiling.                                                                                     cells); the routed top's count
+                                                                                                                                     is still open
 D4   serious   Leaving the derivative's mutants out of CI to save time drops  Both configurations' mutants stay in CI, each level's  CI from a clean clone runs both
-               a check. At the one-lane split (8 cores for the top, 3 for the runs with a share of the 15 cores; the 16-lane set-up  configurations' mutants; its time
-               rest) the two configurations need about 22 cores for the same  is timed before it lands, the time is recorded, and no is to be recorded
-               time.                                                          check is dropped.
+               a check. At the one-lane split (8 cores for the top, 3 for the runs with a share of the 15 cores; the 16-lane set-up  configurations' mutants: 18
+               rest) the two configurations need about 22 cores for the same  is timed before it lands, the time is recorded, and no minutes in all at commit 27a9447
+               time.                                                          check is dropped.                                      (run 33)
 ==== ========= ============================================================== ====================================================== ==================================
