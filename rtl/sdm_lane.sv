@@ -302,17 +302,39 @@ module sdm_lane
       if (!rst_n) begin
         recursion_step[k] <= 1'b0;
         recursion_start[k] <= 1'b0;
+`ifndef SDM_TWO_LANES
         recursion_top[k] <= 1'b0;
+`endif
         recursion_pending[k] <= 1'b1;
         recursion_restart[k] <= 1'b1;
       end else begin
         recursion_step[k] <= warm ? warmup_valid[7] : backward_valid[7];
         recursion_start[k] <= warm ? warmup_start[7] : backward_start[7];
+`ifndef SDM_TWO_LANES
         recursion_top[k] <= warm && warmup_top;
+`endif
         recursion_pending[k] <= pending_next;
         recursion_restart[k] <= pending_next || (warm && warmup_top);
       end
     end
+
+`ifdef SDM_TWO_LANES
+    // the warm-up top flop, kept in each lane of the 2-lane partition: it takes only the window
+    // control that both lanes share, so flat synthesis would otherwise give lane 1 lane 0's flop,
+    // and a keep reaches a flop only as a scalar; the 1-lane partition has nothing to share it
+    // with, and its netlist stays as released
+    logic warmup_top_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        warmup_top_q <= 1'b0;
+      end else begin
+        warmup_top_q <= warm && warmup_top;
+      end
+    end
+
+    assign recursion_top[k] = warmup_top_q;
+`endif
 
     for (genvar pol = 0; pol < 2; pol++) begin : g_pol
       for (genvar q = 0; q < 4; q++) begin : g_state
