@@ -69,12 +69,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # the partitions' timing views
 # a view gives each arc from the clock to an output at the delay of its latest path without the
 # partition's derates, while a hold check needs the earliest path with the early derate: over the
-# partition's outputs, that is 0.902 to 0.912 of the view's arc at ff and 0.899 to 0.910 at tt
-# (see the integration notes), so the views' early derate is 0.895 where the cells' is 0.95;
+# 1-lane partition's outputs, that is 0.902 to 0.912 of the view's arc at ff and 0.899 to 0.910 at
+# tt (see the integration notes), so its views' early derate is 0.895 where the cells' is 0.95;
+# the 2-lane partition's outputs read down to 0.891 at ss (scan_out[4], run 30), so its views get
+# 0.885; the views probe of each configuration's sign-off measures the ratios against these;
 # read flat, with the partitions as netlists, the top has no such cell and the cells' derates stand
-set partition_views [get_lib_cells -quiet */sdm_partition*]
-if {[llength $partition_views]} {
-  set_timing_derate -early 0.895 -cell_delay $partition_views
+set partition_view_derates {sdm_partition 0.895 sdm_partition_2lane 0.885}
+foreach {view_name view_derate} $partition_view_derates {
+  set partition_views [get_lib_cells -quiet */$view_name]
+  if {[llength $partition_views]} {
+    set_timing_derate -early $view_derate -cell_delay $partition_views
+  }
 }
 
 # drivers and loads

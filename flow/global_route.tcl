@@ -25,6 +25,25 @@ report_worst_slack -min
 
 # repair on the routed estimate
 # moved and new cells are routed again incrementally
+# the top reads the routed estimate back as a spef over placement estimates, so that the repair
+# estimates again only the nets that it changes, as the eco does on the routed parasitics; with the
+# routed estimate itself as the source, its hold repair legalised and routed again after each
+# buffer, a few minutes a buffer for the 2-lane partitions' 400 to 800 short paths into row 3
+if {$design ne $partition_name} {
+  # one spef a corner, named after the corner
+  file delete {*}[glob -nocomplain $out_dir/grt_estimate*.spef]
+  estimate_parasitics -global_routing -spef_file $out_dir/grt_estimate.spef
+  set spef_files [lsort [glob -nocomplain $out_dir/grt_estimate*.spef]]
+  if {$spef_files ne [list $out_dir/grt_estimate_FF.spef $out_dir/grt_estimate_SS.spef]} {
+    error "global route: the routed estimate was written as [list $spef_files], not one spef for each of FF and SS"
+  }
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/grt_estimate_$corner.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
 global_route -start_incremental
 
 # slew, load and fanout

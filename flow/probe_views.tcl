@@ -48,11 +48,15 @@ foreach file [concat [list $netlist $spef $view $top_sdc $partition_sdc $scan_sd
 }
 
 # the views' early derate in the top's constraints, and the load on the partition's outputs
-set view_cells [sdc_value $top_sdc {^set partition_views \[get_lib_cells -quiet \*/(\S+)\]$} "the views' cells"]
-if {![string match $view_cells $partition]} {
-  fail "the top's constraints derate the views $view_cells, which leaves out $partition"
+set derates [sdc_value $top_sdc {^set partition_view_derates \{([^\}]*)\}$} "the views' early derates"]
+if {[catch {dict size $derates}] || ![dict exists $derates $partition]} {
+  fail "the top's constraints give no early derate to the views of $partition ($derates)"
 }
-set derate [sdc_value $top_sdc {^\s*set_timing_derate -early ([0-9.]+) -cell_delay \$partition_views$} "the views' early derate"]
+set derate [dict get $derates $partition]
+if {![string is double -strict $derate] || $derate <= 0.0 || $derate >= 1.0} {
+  fail "the top's early derate on the views of $partition reads $derate"
+}
+sdc_value $top_sdc {^\s*(set_timing_derate -early \$view_derate -cell_delay \$partition_views)$} "the views' early derate command"
 set load [sdc_value $partition_sdc {^set_load ([0-9.]+) \[all_outputs\]$} "the output load"]
 
 # a view is written without the partition's derates, so each setup or hold arc at an input must
