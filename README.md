@@ -24,16 +24,21 @@ partition-picture`).
 closing `make signoff` from a clean checkout at commit 9c9a7f2 (run 26, 105 minutes) gave SIGNOFF PASS for the
 partition and for the top, with every own check passing, and `signoff run --release` passed at each level on that
 build (commit 9eebc56). The configuration change leaves the 8-lane netlists of both levels after synthesis byte for
-byte as released (run 27). Run 32, `make signoff` of the 8-lane configuration from a clean checkout at commit 080be40
-with this job's scripts, is recorded in `runs/r16_derivative.rst`.
+byte as released (run 27). **Release 1.1's configuration does not sign off at the current commit:** `make signoff`
+from a clean clone at commit 0aae19f (run 35) passed the partition as in run 26, but its top left global route with
+two fewer hold buffers than run 26 and failed `slack` (hold -2.9 ps at FF on one scan hop) and `electrical` (one pin at
+379 ps of slew), with flat hold failing on the same path; the scripts differ from release 1.1 only in the level names,
+and the cause was not found. A trial with the new global-route repair ended at +1.7 ps by the ECO's own extraction
+(run 38, not signed off). Both misses stand in `signoff/pending`. Run 32 was stopped by a machine restart and left no
+result.
 
 The derivative passes the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both of its levels,
-in CI beside the 8-lane levels. Its partition is routed and through its ECO (run 30): 27 of the sign-off command's
-checks pass, with setup +11.4 ps at SS, hold +2.7 ps at FF, 1.42% of static drop and DRC and LVS clean, and two fail
-(`rtl`, on two flops whose lanes share one register after synthesis, and `record`); the new views probe fails at SS.
-Its top is built to global route (run 31), where hold reads -72.4 ps at FF behind the south band's clock leaves and
-the hold repair runs one buffer a pass. Each miss stands in `signoff/pending`, and `runs/r16_derivative.rst` gives the
-diagnosis.
+in CI beside the 8-lane levels. Its partition at commit 0aae19f (run 34) passes 27 of the sign-off command's checks,
+with setup +10.1 ps at SS, hold +0.8 ps at FF, 1.42% of static drop and DRC and LVS clean, and its own checks and
+the views probe; `rtl` stays open on 40 flops of one lane whose register array synthesis widened and renamed, and
+`record` until a closing run. Its top is routed and through its ECO on those views (run 37: setup +135.8 ps, hold
++4.7 ps at FF by the ECO's extraction, 3 router violations on M6 at the east column's edge) and not signed off. Each
+miss stands in `signoff/pending`; `runs/r16_derivative.rst` and `runs/r17_derivative_top_route.rst` give the diagnosis.
 
 ## Targets and results
 
@@ -152,16 +157,15 @@ outline, pins, bands, supplies, scan and BIST map from runs 30 and 31.
 
 The 16-lane derivative (release 2.0):
 
-* The top is built to global route only (run 31). Hold there reads -72.4 ps at FF over 773 endpoints, nearly all row
-  3's collection registers behind the south band's second-level clock clusters, whose net from the spine reads 41 ps of
-  wire and a 125 ps slew at global route against a balanced estimate at the tree; and the hold repair adds one buffer a
-  pass. The top's route, ECO, sign-off, flat timing, flat scan and BIST simulations, IR split, power, hand-off views and
-  routed picture follow from it.
-* The partition's `rtl` check: lane 1's `recursion_top[0]` is merged into lane 0's by synthesis, so two of lane 1's
-  flops read the other lane's flop (run 30). A `keep` on a block that writes an unpacked array does not reach its
-  flops, and both trials changed the 8-lane netlist, so neither was taken.
-* The views probe fails at SS on the 2-lane partition: `scan_out[4]` reads 0.891 of its view's arc against the top's
-  early derate of 0.895 on the views (run 30).
+* The top is routed and through its ECO (run 37) but not signed off; its sign-off, flat timing, flat scan and BIST
+  simulations, IR split, power, hand-off views and routed picture are still to come, on the views of the partition's
+  closing build. Global route now repairs the top on a spef of the routed estimate, since the clock's second-level
+  buffers there read 16 to 53 ps later than the tree's estimate and the repair on the routed estimate itself ran one
+  buffer a pass (runs 31, 37).
+* The partition's `rtl` check: synthesis widens lane 1's forward metric array of polarization 1 into two words of
+  16 bits, so 40 flops carry other words' names; synthesis without widening loses thousands of names against the
+  sign-off's import, and the trials that would leave the 8-lane netlist alone did not serve (runs 34, 36).
+* The 8-lane top at the current commit fails `slack` and `electrical` by small margins (run 35; see the status above).
 * `runs/signoff.csv` has no rows for the derivative's levels until their closing run records them.
 * The closing runs of both configurations at a release commit, `signoff run --release` at all four levels, and the
   2-lane partition's outline as a locked goal are still to come.
