@@ -293,7 +293,8 @@ ps. These are estimates from a top that is not routed, and the hand-off figures 
 Setup uncertainty is 25 ps and hold uncertainty 10 ps in every mode, with 5% on-chip variation on cells and nets and
 10% on the memories, which have only a typical view.
 
-Inside the macro, the top's constraints give the partitions' timing views an early derate of 0.895 in place of the
+Inside the macro, the top's constraints give the partitions' timing views an early derate of 0.895 (1-lane partition) or 0.885 (2-lane partition, whose
+outputs read down to 0.889 at SS in run 34) in place of the
 cells' 0.95. A view gives each arc from ``core_clk`` to an output as the delay of the latest path without the
 partition's derates, while a hold check needs the earliest path with the early derate. A probe on the routed partition
 of runs 22 to 26 read, for each of the 75 outputs with a setup path in func (all but the seven scan outputs), the
