@@ -18,7 +18,8 @@ The routed top of run 26 (commit 9c9a7f2; the picture is byte for byte run 20's)
 the spine, under the top's M7 to M9 mesh, with the M6 bands kept for chip buses hatched. `doc/images/sdm_partition_route.png`
 shows the routed partition of the same run. Both are drawn by `flow/picture.py` from the level's DEF (`make pictures`).
 `doc/images/sdm_partition_2lane_route.png` shows the routed 2-lane partition of run 30 (`make CONFIG=16lane
-partition-picture`).
+partition-picture`), and `doc/images/frombork_sdm_16lane_route.png` the 16-lane top of run 37 after its ECO, not
+signed off (drawn as `make CONFIG=16lane pictures` draws it).
 
 **Status: release 1.1 is signed off at both levels; release 2.0, the 16-lane derivative, is not.** Release 1.1's
 closing `make signoff` from a clean checkout at commit 9c9a7f2 (run 26, 105 minutes) gave SIGNOFF PASS for the
