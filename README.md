@@ -44,9 +44,12 @@ miss stands in `signoff/pending`; `runs/r16_derivative.rst` and `runs/r17_deriva
 ## Targets and results
 
 Each figure names its run: runs 20 and 26 built release 1.0 and 1.1 (commits ca67d85 and 9c9a7f2); the 16-lane
-figures come from runs 27 to 31 (`runs/r16_derivative.rst`), whose 2-lane partition was built in stages from commit
-29825b0 to commit 5e9a0bd (the sources of 5e9a0bd give the same netlist after synthesis), and from CI on a clean clone
-at commit 27a9447 (run 33). A dash is a figure not measured yet.
+figures come from run 34 (the 2-lane partition from commit 0aae19f, `runs/r17_derivative_top_route.rst`), run 37 (the
+16-lane top on run 34's views, with the scripts of commit 5e844e9), runs 28 to 31 for the floorplan figures
+(`runs/r16_derivative.rst`), and CI on a clean clone at commit 27a9447 (run 33). A dash is a figure not measured yet.
+Closed for the 8-lane column means signed off at release 1.1; at the current commit its top fails by 2.9 ps of hold
+and one slew pin (run 35). Nothing in the 16-lane column is signed off at a level: the partition is OPEN on `rtl` and
+`record`, and the top's figures are the flow's own.
 
 | target (specification) | limit | 8 lanes (release 1.1) | run | 16 lanes (derivative) | run |
 |---|---|---|---|---|---|
@@ -56,21 +59,21 @@ at commit 27a9447 (run 33). A dash is a figure not measured yet.
 | memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307; the flat simulation passes | 20 | 1,307 on RTL; flat simulation not run | 33 |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 33 | partition 90.0% / 80.0%, top 93.3% / 90.0% | 33 |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 20 | 100% / 100% at both levels | 33 |
-| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 | setup +11.4 ps (SS), hold +2.7 ps (FF) | 30 |
-| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF) | 26 | hold -72.4 ps (FF) at global route, estimate | 31 |
+| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 | setup +10.1 ps (SS), hold +0.8 ps (FF); sign-off OPEN (`rtl`, `record`) | 34 |
+| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF) | 26 | setup +135.8 ps, hold +4.7 ps (FF) by the ECO's own extraction; not signed off | 37 |
 | flat timing across both levels | no negative slack | setup +24.6 ps, hold +3.8 ps (FF) | 26 | -- | |
-| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.57% / 1.95% (VDD) | 20, 26 | 1.42% (VSS) / -- / -- | 30 |
-| DRC, LVS, routing | clean | 0 at both levels | 26 | 0 at the partition | 30 |
-| slew, capacitance, fanout | within the kit's limits | passed at every corner | 26 | passed at the partition | 30 |
-| clock slew at TT | at most 60 ps | partition 16.6 ps, top 19.8 ps | 26 | partition passed | 30 |
-| SRAM paths in func, partition | at least 63 ps | 360.5 ps (estimate: typical-only SRAM views) | 20 | 723.7 ps (estimate) | 30 |
+| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.57% / 1.95% (VDD) | 20, 26 | 1.42% (VSS) / -- / -- | 34 |
+| DRC, LVS, routing | clean | 0 at both levels | 26 | 0 at the partition; top: 3 router violations on M6 after its ECO, not checked by sign-off | 34, 37 |
+| slew, capacitance, fanout | within the kit's limits | passed at every corner | 26 | passed at the partition | 34 |
+| clock slew at TT | at most 60 ps | partition 16.6 ps, top 19.8 ps | 26 | partition passed | 34 |
+| SRAM paths in func, partition | at least 63 ps | 360.5 ps (estimate: typical-only SRAM views) | 20 | 529.5 ps (estimate) | 34 |
 | partition outline | 52%, 1.3 to 1 (8 lanes: at most 12,300 um2) | 126.144 x 97.2 um = 12,261 um2 | 20 | 157.248 x 121.5 um = 19,106 um2, 51.9% at the floorplan, 1.30 | 30 |
 | channels between the top's rows | at most 10 um | 6.48 um | 26 | 8.1 um | 31 |
-| SLVT share | at most 35% | 0.7% | 26 | partition 0.7% of its logic cells | 30 |
-| scan | 64 pairs, 1,200 flops a chain | 35,720 flops, the longest chain 573 | 20 | 56,744 flops, the longest chain 897 (stitched, not yet shifted) | 31 |
-| M6 bands kept free | one third of M6 | 33.2%; all 24 bands clear at the top | 20 | 33.3%; all 8 clear in the partition | 30 |
-| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,079 placed, top 21,659 after its tree | 30, 31 |
-| power at the workload, SS / TT | -- | 348.7 / 368.7 mW | 26 | partition 60.7 mW at SS | 30 |
+| SLVT share | at most 35% | 0.7% | 26 | partition 0.9% of its logic cells (590 SLVT) | 34 |
+| scan | 64 pairs, 1,200 flops a chain | 35,720 flops, the longest chain 573 | 20 | partition 6,278 flops on 7 chains, the longest 897; top stitched, not yet shifted | 34, 37 |
+| M6 bands kept free | one third of M6 | 33.2%; all 24 bands clear at the top | 20 | 33.3%; all 8 clear in the partition | 34 |
+| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,071 placed, top 22,623 at global route | 34, 37 |
+| power at the workload, SS / TT | -- | 348.7 / 368.7 mW | 26 | partition 60.66 mW at SS | 34 |
 | test command from a clean clone | aim 20 minutes | 18 minutes for both configurations together, on a loaded machine | 33 | (same run) | 33 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
