@@ -5,8 +5,8 @@ Each run that decided something has a record here: runs 1 to 3 each have their o
 to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, runs 11 to 16 each have their own
 (``r07`` to ``r12``), runs 17 and 18 share ``r13``, runs 19 to 21 with the release runs share ``r14``, runs 22 to
 26 with the release runs share ``r15``, runs 27 to 31, the 16-lane derivative's first runs, share ``r16`` (run 32, an 8-lane
-``make signoff``, was stopped by a machine restart and left no result), and runs 34 to 38, the derivative's partition
-with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route, share ``r17``.
+``make signoff``, was stopped by a machine restart and left no result), and runs 34 to 39, the derivative's partition
+with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures of run 26, written by the sign-off command with ``--record``.

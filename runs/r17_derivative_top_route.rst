@@ -100,3 +100,11 @@ Run 38: the 8-lane top again from run 35's tree (trial)
 
 With the global-route stage of commit 5e844e9 on run 35's tree: 160 hold buffers at global route, routed setup
 +192.6 ps and hold -0.4 ps, and after the ECO +172.6 ps and +1.7 ps by its own extraction. Not signed off.
+
+Run 39: CI from a clean clone at commit fce4ab1
+-----------------------------------------------
+
+``.ci/run`` in a fresh clone with an empty HOME, both configurations: exit 0 in 730 s (12 minutes), with all eight
+function, early and four-state steps reporting SIGNOFF PARTIAL as their ``--only`` and ``--early`` runs intend. The
+lock check reads not applicable in a clone outside the project's workspace. Commit 705edd8, which followed, changes
+only the README.

@@ -74,7 +74,7 @@ and one slew pin (run 35). Nothing in the 16-lane column is signed off at a leve
 | M6 bands kept free | one third of M6 | 33.2%; all 24 bands clear at the top | 20 | 33.3%; all 8 clear in the partition | 34 |
 | cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,071 placed, top 22,623 at global route | 34, 37 |
 | power at the workload, SS / TT | -- | 348.7 / 368.7 mW | 26 | partition 60.66 mW at SS | 34 |
-| test command from a clean clone | aim 20 minutes | 18 minutes for both configurations together, on a loaded machine | 33 | (same run) | 33 |
+| test command from a clean clone | aim 20 minutes | 12 minutes for both configurations together (empty HOME) | 39 | (same run) | 39 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
 specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds run 26's figures.
