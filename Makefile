@@ -44,13 +44,15 @@ all: partition-place top-place
 # run-time copies of the kit's liberty
 libs: $(LIB_COPIES)
 
+# each copy is written under a name of its own and then renamed, so that two makes that share
+# build/lib never meet in one half-written file
 build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
-	gunzip -c $< > $@
+	gunzip -c $< > $@.$$$$.tmp && mv -f $@.$$$$.tmp $@
 
 build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.$$$$.tmp && mv -f $@.$$$$.tmp $@
 
 # content stamps
 # a stage is redone when the content of a source changes, not its date
@@ -298,7 +300,8 @@ TEST_STEPS := $(CONFIG_STEPS:%=test-16lane-%) $(CONFIG_STEPS:%=test-8lane-%) tes
 
 .PHONY: $(TEST_STEPS) $(addprefix test-,$(CONFIG_STEPS))
 
-test:
+# the shared copies of the kit's liberty are made once, before the steps that share them start
+test: libs
 	$(MAKE) --jobs=$(TEST_JOBS) --keep-going --output-sync=target --no-print-directory $(TEST_STEPS)
 
 $(CONFIG_STEPS:%=test-8lane-%): test-8lane-%:
