@@ -59,6 +59,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after synthesis and stitched after placement; scan_en is 0 in functional use"
 
+[[retimed]]
+registers = ["g_lane[1].u_lane.u_forward.g_pol[1].metric"]
+reason = "flat synthesis (the Yosys memory pass, opt_mem_widen) imports this array of four 8-bit state metrics of the forward recursion as a memory and widens it to two 16-bit words before mapping it to flops, so its 32 flops carry the names of other words; only this instance of the 2-lane partition is widened, and what these registers feed is compared over the check's random cycles"
+
 # own checks, each planted with a fault in the copy's routed partition
 [[fault]]
 name = "bank_turned"
