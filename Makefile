@@ -16,14 +16,19 @@ ifeq ($(CONFIG),8lane)
 PARTITION := sdm_partition
 TOP := frombork_sdm
 RTL_DEFINES :=
+FLAT_TIMING_JOBS ?= 4
 else ifeq ($(CONFIG),16lane)
 PARTITION := sdm_partition_2lane
 TOP := frombork_sdm_16lane
 RTL_DEFINES := SDM_TWO_LANES
+# each flat timing session of eight 2-lane partitions held 5.8 GB while loading, against 3.4 GB at one lane
+# (run 37), so two of the nine mode and corner sessions run side by side, leaving room for the top's
+# sign-off that runs beside them
+FLAT_TIMING_JOBS ?= 2
 else
 $(error CONFIG is 8lane or 16lane, not $(CONFIG))
 endif
-export PARTITION TOP RTL_DEFINES
+export PARTITION TOP RTL_DEFINES FLAT_TIMING_JOBS
 
 RTL_HEADERS := rtl/sdm_config.svh
 PARTITION_RTL ?= rtl/sdm_pkg.sv $(filter-out rtl/sdm_pkg.sv,$(wildcard rtl/*.sv))
