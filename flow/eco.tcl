@@ -12,6 +12,12 @@ set_routing_layers -signal M2-$top_layer -clock $clock_layers
 # parasitics of the routed wires at both corners, from the routing stage's spef
 # extraction here would drop the router's patches from the database written below, and a spef
 # annotates every corner where extraction fills one
+# at the top, nets that the repairs below create or split get placement estimates, as at global
+# route; without an estimate they count no wire at all, which let repair_design put a BUFx2 on
+# 182 um of the spine's way to a port and leave its load at 396 ps at SS (run 37)
+if {$design ne $partition_name} {
+  estimate_parasitics -placement
+}
 read_spef $out_dir/route.spef
 
 # the port budgets count from the register at the mean clock arrival, which is chosen when the
@@ -66,8 +72,10 @@ repair_timing -setup -skip_pin_swap
 # the top's constraints give the partitions' views their early arrival, so the repair reads the
 # paths out of the partitions as flat timing reads them; at a margin of 3 ps, this stage's own
 # extraction read +2.3 ps after the reroute and sign-off's -0.5 ps on a path out of a partition
-# (run 24 trial), so the top repairs to 8 ps, as the tree and global route stages do, which 45
-# endpoints of that routed top needed
+# (run 24 trial), so the top repaired to 8 ps, as the tree and global route stages do, which 45
+# endpoints of that routed top needed; the 16-lane top then read +4.7 ps by this stage's own
+# extraction and -0.3 ps at sign-off on a path out of a partition (run 37), so the top repairs to
+# 12 ps
 # the 2-lane partition's reroute below moved its hold at ff by up to 0.7 ps after a repair to 0
 # (run 30), so that partition repairs to 4 ps; the 1-lane partition keeps its released setting
 if {$design eq "sdm_partition_2lane"} {
@@ -75,7 +83,7 @@ if {$design eq "sdm_partition_2lane"} {
 } elseif {$design eq $partition_name} {
   repair_hold -max_buffer_percent 10
 } else {
-  repair_hold -hold_margin 8 -max_buffer_percent 10
+  repair_hold -hold_margin 12 -max_buffer_percent 10
 }
 
 # only new and resized cells move, so that the other nets keep their wires and guides
