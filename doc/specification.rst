@@ -642,6 +642,12 @@ The subsystem has 8 x 54,678 + 13,759 = 451,183 cells after synthesis and about 
 placement. The derivative therefore misses the specification's total of about 228,000 cells by about a factor of two
 (the one-lane build has 256,448 after synthesis), and it is held to its own ceilings instead.
 
+The routed top of run 45 (the top of run 37 through the ECO stage of commit d6f30d0) has 23,468 cells without fill and
+taps, 59% of the ceiling and 4% over the 22,603 derived above. Its tree has 1,011 clock buffers, fewer than the 1,168
+derived, and its flow added 2,277 hold buffers, more than the 1,808 derived: the tree stage put 1,279 of them in, and
+global route and the ECO the rest, most on the paths from the partitions' outputs into the row stages' collection
+registers.
+
 Partition outline at two lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -47,6 +47,23 @@ foreach net [$block getNets] {
   }
 }
 
+# at the top, no m7 track within 0.1 um outside a partition's side edges
+# the partitions' m6 pins and obstructions reach their edges, and a via from m7 down to m6 on the
+# last track outside an edge left its m6 pad 37 nm from the partition's m6, a spacing miss that
+# the router kept through every iteration of runs 37 and 45; m7 runs upright, so the strips take
+# no track that crosses an edge
+if {$design ne $partition_name} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set strip [ord::microns_to_dbu 0.1]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+      odb::dbObstruction_create $block $m7 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+    }
+  }
+}
+
 # repair on the extracted parasitics
 # routed wires can come out longer than their global route, which leaves misses that only a
 # repair after routing sees
