@@ -41,7 +41,7 @@ LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/li
         partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
         partition-global-place partition-report partition-views \
         partition-stitch partition-cts partition-grt partition-route partition-gds \
-        partition-eco partition-extract top-eco top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report \
+        partition-eco partition-extract top-eco top-eco-fix top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report \
         top-stitch top-cts top-grt top-route top-extract top-gds
 
 all: partition-place top-place
@@ -222,8 +222,12 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call sums,flow/global_route.tcl) $(call
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call sums,flow/route.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
 	$(call openroad_stage,$(TOP),route)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(call sums,flow/eco.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call sums,flow/eco.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
 	$(call openroad_stage,$(TOP),eco)
+
+# the top's last slew and hold misses, repaired on the ECO's own extraction
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call sums,flow/eco_fix.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	$(call openroad_stage,$(TOP),eco_fix)
 
 $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(call sums,flow/extract.tcl)
 	$(call openroad_stage,$(TOP),extract)
@@ -248,7 +252,8 @@ top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/final.odb
+top-eco: $(TOP_DIR)/eco.odb
+top-eco-fix: $(TOP_DIR)/final.odb
 top-extract: $(TOP_DIR)/final.spef
 top-gds: $(TOP_DIR)/final.gds
 

@@ -154,15 +154,17 @@ global_connect
 check_placement -verbose
 
 # the database and the def before extraction, which drops the router's patches
-write_stage final
-write_def $out_dir/final.def
+# a partition's ECO gives its final database; the top's goes on to flow/eco_fix.tcl
+set stage [expr {$design eq $partition_name ? "final" : "eco"}]
+write_stage $stage
+write_def $out_dir/$stage.def
 
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
-set report $out_dir/final_timing.rpt
+set report $out_dir/${stage}_timing.rpt
 report_clock_skew -digits 1 > $report
 report_tns >> $report
 report_worst_slack -max >> $report
@@ -170,4 +172,4 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-write_summary $out_dir/final_summary.rpt
+write_summary $out_dir/${stage}_summary.rpt
