@@ -5,8 +5,9 @@ Each run that decided something has a record here: runs 1 to 3 each have their o
 to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, runs 11 to 16 each have their own
 (``r07`` to ``r12``), runs 17 and 18 share ``r13``, runs 19 to 21 with the release runs share ``r14``, runs 22 to
 26 with the release runs share ``r15``, runs 27 to 31, the 16-lane derivative's first runs, share ``r16`` (run 32, an 8-lane
-``make signoff``, was stopped by a machine restart and left no result), and runs 34 to 39, the derivative's partition
-with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``.
+``make signoff``, was stopped by a machine restart and left no result), runs 34 to 39, the derivative's partition
+with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``,
+and runs 40 to 50, the 2-lane rtl names, the top's ECO on placement estimates and the repair round after it, share ``r18``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures of run 26, written by the sign-off command with ``--record``.
@@ -86,4 +87,44 @@ run what                         stage reached        WNS           TNS       ho
                                  fails at SS
 31  16-lane top                  global route         -- / +166.1   -- / 0    -72.4 0        --  21,659 top cells after the tree;
                                  (stopped)                                                       hold repair one buffer a pass
+34  2-lane partition, each       signed (OPEN: rtl,   +10.1 / --    0 / --    +0.8  0        0   63,071 placed cells, 1.42% IR,
+    lane's own warm-up flop      record)                                                         60.66 mW at SS
+35  make signoff, 8 lanes, clean partition PASS; top  +24.6 / --    0 / 0     +4.8  0        0   top hold -2.9 ps at FF and one
+    clone at 0aae19f             FAIL (slack,                                 /                  slew pin at 379 ps
+                                 electrical)                                  -2.9
+36  synthesis trials for the     synthesis            --            --        --    --       --  none served without changing the
+    2-lane rtl names                                                                             8-lane netlist
+37  16-lane top on run 34's      routed, ECO (flow's  -- / +135.8   -- / 0    +4.7  0        3   1,011 clock and 1,899 hold
+    views                        own figures)                                                    buffers, 23,084 top cells
+38  8-lane top, global-route     routed, ECO (trial)  -- / +172.6   -- / 0    +1.7  0        0   160 hold buffers at global route
+    repair on the routed
+    estimate
+39  CI from a clean clone at     test command         --            --        --    --       --  730 s, empty HOME
+    fce4ab1
+40  2-lane rtl check with the    rtl (run 34          --            --        --    --       --  rtl 7 of 7 items; 64 of 19,819
+    widened array listed         database)                                                       points on random cycles
+41  make signoff, 8 lanes, clean partition checks     +24.6 /       0 / 0     +5.0  0        0   flat timing and simulations pass;
+    clone at 8a08f9d, ECO        through drc pass;    +182.0                                     not a closing run
+    scripts pulled mid-run       top sign-off ended
+                                 for memory
+42  make signoff, 16 lanes, at   stopped in placement --            --        --    --       --  superseded by the ECO change
+    5a6f01b
+43  sign-off of run 37's 16-lane signed (FAIL: slack, -- / +135.7   -- / 0    -0.3  0        3   slew 396 ps behind a BUFx2 on 182
+    top                          electrical; drc not                                             um
+                                 reached)
+44  flat simulations of run 37's flat scan and BIST   --            --        --    --       --  FLAT PASS, 45 min, 5.2 GB
+    16-lane netlists
+45  ECO on placement estimates,  signed (FAIL:        -- / +134.4   -- / 0    +7.5  0        3   23,468 top cells, 2,277 hold
+    hold to 12 ps, on run 37's   routing; drc                                                    buffers
+    route                        stopped)
+46  violating nets of run 45     routed               --            --        --    0        1   shorts cleared, one spacing miss
+    routed again (trial)                                                                         left
+47  ECO with M7 kept off the     detailed route       --            --        --    0        2   spacing miss gone, two shorts at
+    partitions' side edges, 16   (ended by the                                                   other heights
+    lanes                        kernel)
+48  the same ECO on run 41's     partition PASS; top  +24.6 /       0 / 0     +6.5  0        0   two slew pins over after the
+    8-lane route                 signed (OPEN:        +182.0                                     reroute
+                                 electrical)
+49  repair round after the ECO   signed (see the      -- / +182.4   -- / 0    +5.0  0        0   84 nets rerouted; flat timing
+    (eco_fix), 8 lanes           record)                                                         passes
 === ============================ ==================== ============= ========= ===== ======== === ==================================

@@ -25,54 +25,58 @@ signed off (drawn as `make CONFIG=16lane pictures` draws it).
 closing `make signoff` from a clean checkout at commit 9c9a7f2 (run 26, 105 minutes) gave SIGNOFF PASS for the
 partition and for the top, with every own check passing, and `signoff run --release` passed at each level on that
 build (commit 9eebc56). The configuration change leaves the 8-lane netlists of both levels after synthesis byte for
-byte as released (run 27). **Release 1.1's configuration does not sign off at the current commit:** `make signoff`
-from a clean clone at commit 0aae19f (run 35) passed the partition as in run 26, but its top left global route with
-two fewer hold buffers than run 26 and failed `slack` (hold -2.9 ps at FF on one scan hop) and `electrical` (one pin at
-379 ps of slew), with flat hold failing on the same path; the scripts differ from release 1.1 only in the level names,
-and the cause was not found. A trial with the new global-route repair ended at +1.7 ps by the ECO's own extraction
-(run 38, not signed off). Both misses stand in `signoff/pending`. Run 32 was stopped by a machine restart and left no
-result.
+byte as released (run 27). At commit 0aae19f the 8-lane top no longer signed off (run 35: hold -2.9 ps at FF, one pin
+at 379 ps of slew). The top's ECO now repairs with placement estimates for the nets that it creates (it counted no
+wire on them before), to 12 ps of hold, and keeps M7 off the partitions' side edges, and a repair round after it
+(`flow/eco_fix.tcl`) mends the misses that the ECO's own reroute leaves, on the ECO's extraction. With these scripts
+the 8-lane partition gave SIGNOFF PASS again and the top passes `slack`, `electrical`, `routing` and every other
+check that has finished, with flat timing passing (hold +5.0 ps at FF) (runs 48 and 49, in a clone whose scripts
+were changed during the run, so not a closing run). A closing `make signoff` of release 1.1's configuration at a
+release commit is still to come.
 
 The derivative passes the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both of its levels,
 in CI beside the 8-lane levels. Its partition at commit 0aae19f (run 34) passes 27 of the sign-off command's checks,
 with setup +10.1 ps at SS, hold +0.8 ps at FF, 1.42% of static drop and DRC and LVS clean, and its own checks and
-the views probe; `rtl` stays open on 40 flops of one lane whose register array synthesis widened and renamed, and
-`record` until a closing run. Its top is routed and through its ECO on those views (run 37: setup +135.8 ps, hold
-+4.7 ps at FF by the ECO's extraction, 3 router violations on M6 at the east column's edge) and not signed off. Each
-miss stands in `signoff/pending`; `runs/r16_derivative.rst` and `runs/r17_derivative_top_route.rst` give the diagnosis.
+the views probe; `rtl` passes on that database with the register array that synthesis widens listed under
+`[[retimed]]` (run 40), and `record` waits for a closing run. Its top, on those views, passes `slack` and
+`electrical` with the new ECO (run 45: setup +134.4 ps, hold +7.5 ps at FF by the ECO's extraction), and fails
+`routing` on three router violations at the east column's spine-facing edge; its `drc` has not yet finished on a
+16-lane top, and the layout holds markers of six rules that the 8-lane top has none of (run 45). The flat scan and
+BIST simulations of the 16-lane netlists pass (run 44). Each miss stands in `signoff/pending`;
+`runs/r17_derivative_top_route.rst` and `runs/r18_eco_rounds.rst` give the diagnosis.
 
 ## Targets and results
 
 Each figure names its run: runs 20 and 26 built release 1.0 and 1.1 (commits ca67d85 and 9c9a7f2); the 16-lane
-figures come from run 34 (the 2-lane partition from commit 0aae19f, `runs/r17_derivative_top_route.rst`), run 37 (the
-16-lane top on run 34's views, with the scripts of commit 5e844e9), runs 28 to 31 for the floorplan figures
-(`runs/r16_derivative.rst`), and CI on a clean clone at commit 27a9447 (run 33). A dash is a figure not measured yet.
-Closed for the 8-lane column means signed off at release 1.1; at the current commit its top fails by 2.9 ps of hold
-and one slew pin (run 35). Nothing in the 16-lane column is signed off at a level: the partition is OPEN on `rtl` and
-`record`, and the top's figures are the flow's own.
+figures come from run 34 (the 2-lane partition from commit 0aae19f, `runs/r17_derivative_top_route.rst`), run 40 (its
+rtl check with the widened array listed, commit 2537373), run 44 (the flat simulations of run 37's 16-lane netlists),
+run 45 (run 37's routed 16-lane top through the ECO of commit d6f30d0, `runs/r18_eco_rounds.rst`), runs 28 to 31 for
+the floorplan figures (`runs/r16_derivative.rst`), and CI on clean clones (runs 33 and 39). A dash is a figure not
+measured yet. Closed for the 8-lane column means signed off at release 1.1. Nothing in the 16-lane column is signed
+off at a level: the partition is OPEN on `record`, and the top fails `routing`.
 
 | target (specification) | limit | 8 lanes (release 1.1) | run | 16 lanes (derivative) | run |
 |---|---|---|---|---|---|
 | LLRs per lane and cycle | at least 12 | 12 (96 a cycle) | 20 | 12 (192 a cycle) | 33 |
 | lanes | 8 to 16 (16 for the derivative) | 8 | 20 | 16 | 33 |
 | latency, symbol in to its LLRs out | at most 560 cycles | 534 | 20 | 534 | 33 |
-| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307; the flat simulation passes | 20 | 1,307 on RTL; flat simulation not run | 33 |
+| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307; the flat simulation passes | 20 | 1,307 on RTL; the flat simulation passes (1,354 from reset) | 33, 44 |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 33 | partition 90.0% / 80.0%, top 93.3% / 90.0% | 33 |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 20 | 100% / 100% at both levels | 33 |
-| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 | setup +10.1 ps (SS), hold +0.8 ps (FF); sign-off OPEN (`rtl`, `record`) | 34 |
-| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF) | 26 | setup +135.8 ps, hold +4.7 ps (FF) by the ECO's own extraction; not signed off | 37 |
+| setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 | setup +10.1 ps (SS), hold +0.8 ps (FF); sign-off OPEN on `record`, `rtl` passes with the widened array listed | 34, 40 |
+| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF) | 26 | sign-off's `slack` passes; setup +134.4 ps, hold +7.5 ps (FF) by the ECO's own extraction; the top is not signed off | 45 |
 | flat timing across both levels | no negative slack | setup +24.6 ps, hold +3.8 ps (FF) | 26 | -- | |
 | static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.57% / 1.95% (VDD) | 20, 26 | 1.42% (VSS) / -- / -- | 34 |
-| DRC, LVS, routing | clean | 0 at both levels | 26 | 0 at the partition; top: 3 router violations on M6 after its ECO, not checked by sign-off | 34, 37 |
-| slew, capacitance, fanout | within the kit's limits | passed at every corner | 26 | passed at the partition | 34 |
-| clock slew at TT | at most 60 ps | partition 16.6 ps, top 19.8 ps | 26 | partition passed | 34 |
+| DRC, LVS, routing | clean | 0 at both levels | 26 | 0 at the partition; top: LVS passes, `routing` fails on 3 router violations, `drc` not finished | 34, 45 |
+| slew, capacitance, fanout | within the kit's limits | passed at every corner | 26 | passed at both levels | 34, 45 |
+| clock slew at TT | at most 60 ps | partition 16.6 ps, top 19.8 ps | 26 | passed at both levels | 34, 45 |
 | SRAM paths in func, partition | at least 63 ps | 360.5 ps (estimate: typical-only SRAM views) | 20 | 529.5 ps (estimate) | 34 |
 | partition outline | 52%, 1.3 to 1 (8 lanes: at most 12,300 um2) | 126.144 x 97.2 um = 12,261 um2 | 20 | 157.248 x 121.5 um = 19,106 um2, 51.9% at the floorplan, 1.30 | 30 |
 | channels between the top's rows | at most 10 um | 6.48 um | 26 | 8.1 um | 31 |
 | SLVT share | at most 35% | 0.7% | 26 | partition 0.9% of its logic cells (590 SLVT) | 34 |
-| scan | 64 pairs, 1,200 flops a chain | 35,720 flops, the longest chain 573 | 20 | partition 6,278 flops on 7 chains, the longest 897; top stitched, not yet shifted | 34, 37 |
+| scan | 64 pairs, 1,200 flops a chain | 35,720 flops, the longest chain 573 | 20 | partition 6,278 flops on 7 chains, the longest 897; the flat shift passes on all 64 chains | 34, 44 |
 | M6 bands kept free | one third of M6 | 33.2%; all 24 bands clear at the top | 20 | 33.3%; all 8 clear in the partition | 34 |
-| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,071 placed, top 22,623 at global route | 34, 37 |
+| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,071 placed, top 23,468 routed | 34, 45 |
 | power at the workload, SS / TT | -- | 348.7 / 368.7 mW | 26 | partition 60.66 mW at SS | 34 |
 | test command from a clean clone | aim 20 minutes | 12 minutes for both configurations together (empty HOME) | 39 | (same run) | 39 |
 
@@ -114,7 +118,8 @@ commit 27a9447 it took 18 minutes, on a machine that was routing on 8 threads be
 same stage scripts and constraints, each level in its own folder under `build/`.
 
 Other targets: `make partition-place`, `make top-place`, `make check-targets`, and a target for each stage
-(`partition-synth`, ..., `partition-eco`, `top-stitch`, `top-cts`, `top-route`, `top-gds`). Each stage writes
+(`partition-synth`, ..., `partition-eco`, `top-stitch`, `top-cts`, `top-route`, `top-eco`, `top-eco-fix`,
+`top-gds`); the top's final database comes from `top-eco-fix`, a repair round on the ECO's own extraction. Each stage writes
 `build/LEVEL/STAGE.odb`, and a stage is redone when the content of its sources changes. `build/` is meant to be a link
 to a cache folder outside the checkout.
 
@@ -161,15 +166,19 @@ outline, pins, bands, supplies, scan and BIST map from runs 30 and 31.
 
 The 16-lane derivative (release 2.0):
 
-* The top is routed and through its ECO (run 37) but not signed off; its sign-off, flat timing, flat scan and BIST
-  simulations, IR split, power, hand-off views and routed picture are still to come, on the views of the partition's
-  closing build. Global route now repairs the top on a spef of the routed estimate, since the clock's second-level
-  buffers there read 16 to 53 ps later than the tree's estimate and the repair on the routed estimate itself ran one
-  buffer a pass (runs 31, 37).
-* The partition's `rtl` check: synthesis widens lane 1's forward metric array of polarization 1 into two words of
-  16 bits, so 40 flops carry other words' names; synthesis without widening loses thousands of names against the
-  sign-off's import, and the trials that would leave the 8-lane netlist alone did not serve (runs 34, 36).
-* The 8-lane top at the current commit fails `slack` and `electrical` by small margins (run 35; see the status above).
+* The top is not signed off. With the ECO of commit d6f30d0 it passes `slack` and `electrical` (run 45), but the
+  router leaves violations at the east column's spine-facing edge: two shorts at `u_part5`'s pin `llr_data[85]`, which
+  lies on M4 inside an M6 band, and a spacing miss from a via on the last M7 track outside `u_part7`. The ECO now keeps
+  M7 off a 0.1 um strip at the partitions' side edges, which ended the spacing miss (run 47), and `flow/eco_fix.tcl`
+  routes the nets that the ECO's router left with violations again, which cleared the shorts in a trial (run 46); the
+  two have not yet run together on a 16-lane top, since run 47 was ended by the kernel for memory.
+* The top's `drc` has not finished on any 16-lane top. The windows that run 45 checked hold markers of M3.W.1, M3.A.1
+  (18 by 9 nm router patches), M2.S.2, M2.S.6, M1.S.4-5 and V0.AUX.1-2 that the 8-lane top's layout has none of; a
+  `drc` run on run 45's layout is the next step to learn which sign-off judges.
+* The top's flat timing, IR split, power split, hand-off views and routed picture wait for a signed-off top; the flat
+  scan and BIST simulations pass on run 37's netlists (run 44).
+* The 16-lane top's ECO holds about 22 GB and was ended by the kernel twice beside other runs (runs 43 and 47); it
+  needs the machine's memory to itself but for small runs.
 * `runs/signoff.csv` has no rows for the derivative's levels until their closing run records them.
 * The closing runs of both configurations at a release commit, `signoff run --release` at all four levels, and the
   2-lane partition's outline as a locked goal are still to come.
@@ -181,8 +190,12 @@ The 16-lane derivative (release 2.0):
 
 Release 1.1:
 
-* The top's hold at FF passes by 3.8 ps (run 26). The ECO repairs to 8 ps, and sign-off's extraction read a path out
-  of a partition 2.8 ps below the ECO's own after its reroute (run 24); nothing but that margin covers the difference.
+* At commit 0aae19f the top failed sign-off by 2.9 ps of hold and one slew pin (run 35). With the ECO on placement
+  estimates, hold repaired to 12 ps and the repair round after it, the top passes every check that has finished (run
+  49), but no closing `make signoff` has run on these scripts yet.
+* The top's hold at FF passed by 3.8 ps in release 1.1 (run 26). The ECO now repairs to 12 ps, since sign-off's
+  extraction read a path out of a partition 2.8 ps (run 24) and 5 ps (run 43, 16 lanes) below the ECO's own after
+  its reroute; nothing but that margin covers the difference.
 * The top's 12,390 cells stand 3% over the specification's estimate of about 12,000, with 904 hold buffers (run 26),
   582 of them on the input ports, whose hold budget (`-min 0` from the register at the mean clock arrival, with no
   reconvergence credit for the reference pin) is the specification's.
