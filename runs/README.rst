@@ -125,6 +125,9 @@ run what                         stage reached        WNS           TNS       ho
 48  the same ECO on run 41's     partition PASS; top  +24.6 /       0 / 0     +6.5  0        0   two slew pins over after the
     8-lane route                 signed (OPEN:        +182.0                                     reroute
                                  electrical)
-49  repair round after the ECO   signed (see the      -- / +182.4   -- / 0    +5.0  0        0   84 nets rerouted; flat timing
-    (eco_fix), 8 lanes           record)                                                         passes
+49  repair round after the ECO   both SIGNOFF PASS    +24.6 /       0 / 0     +4.8  0        0   12,647 top cells; flat timing, IR
+    (eco_fix), 8 lanes           (not a closing run)  +181.9                  /                  split pass
+                                                                              +6.3
+50  CI from a clean clone at     test command         --            --        --    --       --  899 s, empty HOME
+    76e2bf8
 === ============================ ==================== ============= ========= ===== ======== === ==================================

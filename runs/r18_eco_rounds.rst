@@ -85,8 +85,9 @@ Its sign-off passed ``slack`` (45 of 45 items) and ``electrical`` (19 of 19), an
 ``u_part5``'s pin ``llr_data[85]``, which lies on M4 inside an M6 band, and a spacing miss between ``net17145`` and
 ``u_part7``. The run was stopped during ``drc`` at 385 of 407 windows to free memory. Those windows hold markers of
 rules that the 8-lane top's layout has none of: M3.W.1 and M3.A.1 (six and seven, an 18 by 9 nm router patch each),
-M2.S.2, M2.S.6 and M1.S.4-5 (one each), and V0.AUX.1-2 (693). Whether sign-off judges them is not known until its
-``drc`` check finishes on a 16-lane top.
+M2.S.2, M2.S.6 and M1.S.4-5 (one each), and V0.AUX.1-2 (693). A ``signoff run --only drc`` on run 45's layout then
+passed (3 of 3 items, 78 minutes on 5 cores; the deck ran on 407 of the die's 2,035 windows, and 313,931 markers lie in
+18 rules that stock blocks break too and are not judged), so ``routing`` is the one check that fails on that top.
 
 Run 46: routing run 45's violating nets again (trial)
 -----------------------------------------------------
@@ -127,3 +128,19 @@ moves only new and resized cells, and routes only the nets whose pins changed or
 slew misses at the 20% margin (18 buffers, one resize) and 38 hold endpoints under 12 ps, and rerouted 84 nets in 3
 router iterations (12 min 50 s, 13.2 GB), with no violation. Own extraction: setup +182.4 ps at SS, hold +6.3 ps at
 FF, no slew miss; 12,647 cells, 1,155 hold buffers.
+
+The top's sign-off on run 49 gave **SIGNOFF PASS** (30 checks; setup +181.9 ps at SS, hold +6.3 ps at FF, 0.57% of
+static drop, 348.7 mW at SS with the memories' estimates), beside run 48's partition at SIGNOFF PASS (setup +24.6 ps,
+hold +4.8 ps, as in run 26). Flat timing passed in every mode and corner (setup +24.6 ps, hold +5.0 ps at FF, +11.5 ps on
+paths out of the partitions), the flat scan and BIST simulations passed, and the IR split passed (VDD 1.38% + 0.57% =
+1.96%, VSS 1.85%); every verdict of ``flow/signoff.sh`` passed. The build is run 41's clone with its scripts moved on
+during the run and the top's last stage run by hand, so it shows that the scripts of commit 1670447 close the 8-lane
+top, and it is no closing run: that is one ``make signoff`` from a clean checkout at a release commit.
+
+Run 50: CI from a clean clone at commit 76e2bf8
+-----------------------------------------------
+
+``.ci/run`` in a fresh clone with an empty HOME: exit 0 in 899 s (15 minutes), with all eight function, early and
+four-state steps reporting SIGNOFF PARTIAL as their ``--only`` and ``--early`` runs intend. Two sign-off runs (about 11
+cores) ran beside it, and the test command now makes the shared Liberty copies once before its side-by-side steps,
+whose race had failed the CI run at commit 43b3cf3.
