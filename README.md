@@ -18,8 +18,8 @@ The routed top of run 26 (commit 9c9a7f2; the picture is byte for byte run 20's)
 the spine, under the top's M7 to M9 mesh, with the M6 bands kept for chip buses hatched. `doc/images/sdm_partition_route.png`
 shows the routed partition of the same run. Both are drawn by `flow/picture.py` from the level's DEF (`make pictures`).
 `doc/images/sdm_partition_2lane_route.png` shows the routed 2-lane partition of run 30 (`make CONFIG=16lane
-partition-picture`), and `doc/images/frombork_sdm_16lane_route.png` the 16-lane top of run 37 after its ECO, not
-signed off (drawn as `make CONFIG=16lane pictures` draws it).
+partition-picture`), and `doc/images/frombork_sdm_16lane_route.png` the 16-lane top of run 45 (run 37's route through the ECO of commit
+d6f30d0), not signed off (drawn as `make CONFIG=16lane pictures` draws it).
 
 **Status: release 1.1 is signed off at both levels; release 2.0, the 16-lane derivative, is not.** Release 1.1's
 closing `make signoff` from a clean checkout at commit 9c9a7f2 (run 26, 105 minutes) gave SIGNOFF PASS for the
@@ -65,8 +65,8 @@ off at a level: the partition is OPEN on `record`, and the top fails `routing`.
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 33 | partition 90.0% / 80.0%, top 93.3% / 90.0% | 33 |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 20 | 100% / 100% at both levels | 33 |
 | setup and hold, partition, every mode and corner | no negative slack | setup +24.6 ps (SS), hold +4.8 ps (FF) | 20 | setup +10.1 ps (SS), hold +0.8 ps (FF); sign-off OPEN on `record`, `rtl` passes with the widened array listed | 34, 40 |
-| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF) | 26 | sign-off's `slack` passes; setup +134.4 ps, hold +7.5 ps (FF) by the ECO's own extraction; the top is not signed off | 45 |
-| flat timing across both levels | no negative slack | setup +24.6 ps, hold +3.8 ps (FF) | 26 | -- | |
+| setup and hold, top with the partitions' views | no negative slack | setup +178.0 ps, hold +3.8 ps (FF); with the scripts of commit 1670447 +181.9 / +6.3 ps, SIGNOFF PASS (not a closing run) | 26, 49 | sign-off's `slack` passes; setup +134.4 ps, hold +7.5 ps (FF) by the ECO's own extraction; the top is not signed off | 45 |
+| flat timing across both levels | no negative slack | setup +24.6 ps, hold +3.8 ps (FF); +24.6 / +5.0 ps with the scripts of commit 1670447 | 26, 49 | -- | |
 | static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.57% / 1.95% (VDD) | 20, 26 | 1.42% (VSS) / -- / -- | 34 |
 | DRC, LVS, routing | clean | 0 at both levels | 26 | 0 at the partition; top: DRC and LVS pass, `routing` fails on 3 router violations | 34, 45 |
 | slew, capacitance, fanout | within the kit's limits | passed at every corner | 26 | passed at both levels | 34, 45 |
