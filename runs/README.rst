@@ -7,7 +7,7 @@ to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, ru
 26 with the release runs share ``r15``, runs 27 to 31, the 16-lane derivative's first runs, share ``r16`` (run 32, an 8-lane
 ``make signoff``, was stopped by a machine restart and left no result), runs 34 to 39, the derivative's partition
 with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``,
-and runs 40 to 50, the 2-lane rtl names, the top's ECO on placement estimates and the repair round after it, share ``r18``.
+and runs 40 to 51, the 2-lane rtl names, the top's ECO on placement estimates and the repair round after it, share ``r18``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures of run 26, written by the sign-off command with ``--record``.
@@ -130,4 +130,6 @@ run what                         stage reached        WNS           TNS       ho
                                                                               +6.3
 50  CI from a clean clone at     test command         --            --        --    --       --  899 s, empty HOME
     76e2bf8
+51  CI from a clean clone at     test command         --            --        --    --       --  731 s, empty HOME
+    33b349c
 === ============================ ==================== ============= ========= ===== ======== === ==================================

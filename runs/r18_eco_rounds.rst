@@ -1,4 +1,4 @@
-Runs 40 to 50: the 2-lane rtl names, the top's ECO on placement estimates, and a repair round after it
+Runs 40 to 51: the 2-lane rtl names, the top's ECO on placement estimates, and a repair round after it
 ======================================================================================================
 
 All runs on 8 threads unless said. Runs 41 and 48 to 49 ran in a fresh clone of the repository with its build folder
@@ -144,3 +144,9 @@ Run 50: CI from a clean clone at commit 76e2bf8
 four-state steps reporting SIGNOFF PARTIAL as their ``--only`` and ``--early`` runs intend. Two sign-off runs (about 11
 cores) ran beside it, and the test command now makes the shared Liberty copies once before its side-by-side steps,
 whose race had failed the CI run at commit 43b3cf3.
+
+Run 51: CI from a clean clone at commit 33b349c
+-----------------------------------------------
+
+``.ci/run`` in a fresh clone with an empty HOME, on an otherwise idle machine: exit 0 in 731 s (12 minutes). The
+commits after it change only the run records and the README.

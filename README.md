@@ -79,7 +79,7 @@ off at a level: the partition is OPEN on `record`, and the top fails `routing`.
 | M6 bands kept free | one third of M6 | 33.2%; all 24 bands clear at the top | 20 | 33.3%; all 8 clear in the partition | 34 |
 | cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 36,211, top 12,390 | 26 | partition 63,071 placed, top 23,468 routed | 34, 45 |
 | power at the workload, SS / TT | -- | 348.7 / 368.7 mW | 26 | partition 60.66 mW at SS | 34 |
-| test command from a clean clone | aim 20 minutes | 15 minutes for both configurations together (empty HOME, two sign-off runs beside it) | 50 | (same run) | 50 |
+| test command from a clean clone | aim 20 minutes | 12 minutes for both configurations together (empty HOME, commit 33b349c) | 51 | (same run) | 51 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
 specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds run 26's figures.
@@ -113,7 +113,7 @@ that matches nothing, an illegal macro or an unconnected supply, and then holds 
 targets with `flow/check_targets.tcl`), runs `signoff run --early` on each placed partition and each top's synthesized
 netlist, and runs the four-state Icarus simulation of each top (`tests/fourstate/run.sh`). The tops' mutants run on 6
 cores (16 lanes) and 4 cores (8 lanes), the partitions' on 2 each, and the flow steps on 3. From a clean clone at
-commit 76e2bf8 with an empty HOME it took 15 minutes, with two sign-off runs of about 11 cores beside it (run 50).
+commit 33b349c with an empty HOME it took 12 minutes on an otherwise idle machine (run 51).
 
 `CONFIG=16lane` on any target below selects the derivative; without it, make builds release 1.x's levels. Both use the
 same stage scripts and constraints, each level in its own folder under `build/`.
