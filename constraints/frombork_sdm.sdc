@@ -104,8 +104,10 @@ if {$sdc_mode eq "implementation"} {
 }
 
 # asynchronous resets
-# both are sampled by two-stage synchronizers in each domain, so the assertion needs only a
-# bound of one core_clk period and no hold check
+# both are sampled by two-stage synchronizers in each domain, and hresetn also by the register
+# file's one-flop early sample, which the synchronized reset masks on release; every sample is
+# of an asynchronous edge, so the assertion needs only a bound of one core_clk period and no
+# hold check
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 

@@ -62,34 +62,81 @@ if {$longest > 1200} {
   lappend failures "$flops scan flops need chains of $longest, over 1,200"
 }
 
-# routing layers of the flow's settings
-set top_signal [lindex $signal_layers end]
-set top_clock [lindex $clock_layers end]
+# routing layers: every routing stage takes them from platform.tcl's one setting, which must stay
+# within m6 in a partition and m7 at the top, and no flow script sets its own
 set layer_limit [expr {$partition ? "M6" : "M7"}]
-foreach {what layer} [list signal $top_signal clock $top_clock] {
-  if {[string range $layer 1 end] > [string range $layer_limit 1 end]} {
-    lappend failures "$what routing reaches $layer, above $layer_limit"
+foreach what {signal clock} {
+  lassign [design_routing_layers $what] bottom_layer top_layer
+  puts "targets: $what routing $bottom_layer to $top_layer"
+  if {![regexp {^M([0-9])$} $top_layer -> top_level] || ![regexp {^M([0-9])$} $bottom_layer -> bottom_level]} {
+    lappend failures "$what routing layers $bottom_layer to $top_layer are not metal layers"
+  } elseif {$top_level > [string range $layer_limit 1 end] || $bottom_level < 2} {
+    lappend failures "$what routing reaches $bottom_layer to $top_layer, outside M2 to $layer_limit"
   }
 }
+foreach script [glob flow/*.tcl] {
+  set file [open $script]
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    if {[regexp {^\s*set_routing_layers\M} $line] && $script ne "flow/common.tcl"} {
+      lappend failures "$script line $number sets routing layers of its own"
+    }
+  }
+  close $file
+}
 
-# m6 bands: a third of the height kept for chip buses
-set band_height 0
+# m6 bands for chip buses
 set bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
     lappend bands [list [$box yMin] [$box yMax]]
-    set band_height [expr {$band_height + [um [$box getDY]]}]
   }
 }
-if {$partition} {
-  set share [expr {$band_height / [um [$die dy]]}]
-  puts [format "targets: m6 bands %.2f um of %.2f um, %.1f%%" $band_height [um [$die dy]] [expr {100 * $share}]]
-  if {$share < 0.32} {
-    lappend failures [format "m6 bands cover %.1f%% of the height, not a third" [expr {100 * $share}]]
+# at least one third of the m6 tracks over the partition, or over each partition of the top, lie
+# in bands
+set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
+proc band_tracks {bottom top} {
+  global m6_tracks bands
+  set all 0
+  set banded 0
+  foreach y $m6_tracks {
+    if {$y > $bottom && $y < $top} {
+      incr all
+      foreach band $bands {
+        if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
+          incr banded
+          break
+        }
+      }
+    }
   }
-} elseif {[llength $bands] == 0} {
+  return [list $all $banded]
+}
+if {[llength $bands] == 0} {
   lappend failures "no m6 band crosses the die"
+}
+set areas {}
+if {$partition} {
+  lappend areas [list $design [$die yMin] [$die yMax]]
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend areas [list [$inst getName] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  if {[llength $areas] == 0} {
+    lappend failures "no partition is placed"
+  }
+}
+foreach area $areas {
+  lassign $area name bottom top
+  lassign [band_tracks $bottom $top] all banded
+  puts [format "targets: m6 bands over %s: %d of %d tracks" $name $banded $all]
+  if {$all == 0 || 3 * $banded < $all} {
+    lappend failures [format "m6 bands over %s hold %d of %d tracks, under a third" $name $banded $all]
+  }
 }
 
 # pins: sides and layers

@@ -75,6 +75,17 @@ proc repair_hold {args} {
   }
 }
 
+# the routing layers of this level, from platform.tcl's one setting
+proc design_routing_layers {kind} {
+  global routing_layers design partition_name
+  set level [expr {$design eq $partition_name ? "partition" : "top"}]
+  return [dict get $routing_layers $level $kind]
+}
+
+proc set_design_routing_layers {} {
+  set_routing_layers -signal [join [design_routing_layers signal] -] -clock [join [design_routing_layers clock] -]
+}
+
 proc set_parasitics_model {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl

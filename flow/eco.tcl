@@ -5,9 +5,7 @@ set_parasitics_model
 set_dont_use $dont_use_place
 
 set block [ord::get_db_block]
-set top_layer [expr {$design eq $partition_name ? "M6" : "M7"}]
-set clock_layers [expr {$design eq $partition_name ? "M2-M6" : "M5-M7"}]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
+set_design_routing_layers
 
 # parasitics of the routed wires at both corners, from the routing stage's spef
 # extraction here would drop the router's patches from the database written below, and a spef
@@ -47,19 +45,23 @@ foreach net [$block getNets] {
   }
 }
 
-# at the top, no m7 track within 0.1 um outside a partition's side edges
-# the partitions' m6 pins and obstructions reach their edges, and a via from m7 down to m6 on the
-# last track outside an edge left its m6 pad 37 nm from the partition's m6, a spacing miss that
-# the router kept through every iteration of runs 37 and 45; m7 runs upright, so the strips take
-# no track that crosses an edge
+# at the top, no m7 track within 0.1 um outside a partition's side edges or 0.3 um inside them
+# the partitions' m6 pins and obstructions reach their edges: a via from m7 down to m6 on the
+# last track outside an edge left its m6 pad 37 nm from the partition's m6 (runs 37 and 45), and
+# one on the first tracks inside an edge put the end of an m6 wire from outside on the
+# partition's m6 (three shorts of the 16-lane top, run 57); the router kept both through every
+# iteration; m7 runs upright, so the strips take no track that crosses an edge
 if {$design ne $partition_name} {
   set m7 [[ord::get_db_tech] findLayer M7]
-  set strip [ord::microns_to_dbu 0.1]
+  set outside [ord::microns_to_dbu 0.1]
+  set inside [ord::microns_to_dbu 0.3]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
-      odb::dbObstruction_create $block $m7 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+      odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $outside}] [$box yMin] \
+        [expr {[$box xMin] + $inside}] [$box yMax]
+      odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $inside}] [$box yMin] \
+        [expr {[$box xMax] + $outside}] [$box yMax]
     }
   }
 }

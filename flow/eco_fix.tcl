@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 if {$design eq $partition_name} {
   error "eco_fix: the partitions end at the ECO"
 }
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_design_routing_layers
 
 # new and split nets get placement estimates, the routed ones the ECO's extraction
 estimate_parasitics -placement

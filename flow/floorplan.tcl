@@ -52,12 +52,22 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, co
   [expr {100 * ($cell_area + $macro_area) / $placed_core_area}]]
 
 # m6 bands for chip buses
-# one third of the height in horizontal bands, one in the middle of each slice of about
-# 16 um, blocked on m6 over the whole width; signals, pins and straps of the partition avoid them
+# at least one third of the m6 tracks in horizontal bands, one in the middle of each slice of
+# about 16 um, each of whole tracks and rounded up, blocked on m6 over the whole width; signals,
+# pins and straps of the partition avoid them
 set m6 [[ord::get_db_tech] findLayer M6]
+set tracks 0
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  if {$y > 0 && $y < [ord::microns_to_dbu $die_height]} {
+    incr tracks
+  }
+}
 set slices [expr {max(1, round($die_height / 16.2))}]
 set slice [expr {$die_height / $slices}]
-set band [expr {0.064 * floor($slice / 3 / 0.064)}]
+set band_tracks [expr {int(ceil($tracks / 3.0 / $slices))}]
+set band [expr {0.064 * $band_tracks}]
+puts [format "floorplan: %d m6 tracks, %d bands of %d tracks, %d in all" $tracks $slices $band_tracks \
+  [expr {$slices * $band_tracks}]]
 for {set i 0} {$i < $slices} {incr i} {
   set center [expr {($i + 0.5) * $slice}]
   set bottom [expr {0.064 * round(($center - $band / 2) / 0.064)}]

@@ -6,16 +6,10 @@ read_constraints
 set_parasitics_model
 set_dont_use $dont_use_place
 
-# routing layers
-# signals from m2, since m1 holds the cells' pins and rails, up to m6 in the partition and m7 at
-# the top, where m8 and m9 carry the mesh; the m6 bands are obstructions in the database, which
-# the router keeps free; the top's clock wires run hundreds of um, and on m2 and m3 they put
-# the south band's registers 60 ps behind the spine's at ff, so they stay on m5 to m7 there,
-# as the tree was built for
-set top_layer [expr {$design eq $partition_name ? "M6" : "M7"}]
-set clock_layers [expr {$design eq $partition_name ? "M2-M6" : "M5-M7"}]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# routing layers, from platform.tcl's setting for the level; the m6 bands are obstructions in the
+# database, which the router keeps free
+set_design_routing_layers
+set_global_routing_layer_adjustment [join [design_routing_layers signal] -] 0.25
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/grt_congestion.rpt -verbose

@@ -60,5 +60,16 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
+# routing layers of every routing stage (global route, detailed route, the ECO and its repair round),
+# by level, set through set_design_routing_layers and checked by check_targets.tcl: signals from m2,
+# since m1 holds the cells' pins and rails, up to m6 in a partition and m7 at the top, where m8 and
+# m9 carry the mesh; the top's clock wires run hundreds of um, and on m2 and m3 they put the south
+# band's registers 60 ps behind the spine's at ff, so they stay on m5 to m7 there, as the tree was
+# built for
+set routing_layers {
+  partition {signal {M2 M6} clock {M2 M6}}
+  top {signal {M2 M7} clock {M5 M7}}
+}
+
 # placement
 set place_density 0.60

@@ -4,9 +4,7 @@ read_stage grt {SS FF}
 set ::clock_tree_built 1
 read_constraints
 
-set top_layer [expr {$design eq $partition_name ? "M6" : "M7"}]
-set clock_layers [expr {$design eq $partition_name ? "M2-M6" : "M5-M7"}]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
+set_design_routing_layers
 detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 write_stage route

@@ -62,6 +62,7 @@ module frombork_sdm
   logic [RELEASE_WIDTH-1:0] release_count;
   logic core_release;
   logic hreset_n;
+  logic regfile_reset_n;
   logic core_ready;
   logic host_ready;
 
@@ -131,13 +132,19 @@ module frombork_sdm
   sdm_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .reset_in_n(core_rst_n),
-    .reset_out_n(core_reset_n)
+    .reset_out_n(core_reset_n),
+    .reset_early_n()
   );
 
-  sdm_reset_sync u_hreset_sync (
+  // the register file enters reset at the second hclk edge at which hresetn is low, one edge ahead of the
+  // rest of the hclk domain, and leaves it with them
+  sdm_reset_sync #(
+    .EARLY_ASSERT(1'b1)
+  ) u_hreset_sync (
     .clk(hclk),
     .reset_in_n(hresetn),
-    .reset_out_n(hreset_n)
+    .reset_out_n(hreset_n),
+    .reset_early_n(regfile_reset_n)
   );
 
   sdm_sync u_core_ready_sync (
@@ -174,7 +181,7 @@ module frombork_sdm
   // registers and transfers
   sdm_regfile u_regfile (
     .hclk(hclk),
-    .hreset_n(hreset_n),
+    .hreset_n(regfile_reset_n),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),
     .ahb_trans(ahb_trans),

@@ -30,6 +30,7 @@ module sdm_config_sync
   logic [4*TRANS_PRIOR_WIDTH-1:0] shadow_trans_prior;
   logic [WARMUP_WIDTH-1:0] shadow_warmup;
   logic [TOTAL_LANES-1:0] shadow_lane_enable;
+  logic shadow_hold;
   logic commit_toggle;
   logic [SHADOW_RESET_DELAY-1:0] reset_delay;
   logic shadow_reset_n;
@@ -50,6 +51,7 @@ module sdm_config_sync
   logic commit_sync;
   logic commit_seen;
   logic load;
+  logic load_hold;
   logic holding;
   logic [HOLD_WIDTH-1:0] hold_count;
   logic ack_toggle;
@@ -85,6 +87,7 @@ module sdm_config_sync
       shadow_trans_prior <= DEFAULT_TRANS_PRIOR;
       shadow_warmup <= DEFAULT_WARMUP;
       shadow_lane_enable <= DEFAULT_LANE_ENABLE;
+      shadow_hold <= 1'b0;
       commit_toggle <= 1'b0;
     end else if (hreset_n) begin
       if (load_shadow) begin
@@ -94,7 +97,11 @@ module sdm_config_sync
         shadow_warmup <= warmup;
         shadow_lane_enable <= lane_enable;
       end
+      // a transfer that carries a commit, sent now or loaded while the core was in reset, is held for the
+      // count before its acknowledge; the reload on a core's release that carries none is acknowledged once
+      // the core has loaded it, so that a commit just after the release waits only for that load
       if (send) begin
+        shadow_hold <= load_shadow || commit_sent;
         commit_toggle <= !commit_toggle;
       end
     end
@@ -132,6 +139,7 @@ module sdm_config_sync
   );
 
   assign load = host_ready && commit_sync != commit_seen;
+  assign load_hold = load && shadow_hold;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -153,9 +161,12 @@ module sdm_config_sync
       end
 
       // hold count
-      if (load) begin
+      if (load_hold) begin
         holding <= 1'b1;
         hold_count <= '0;
+      end else if (load) begin
+        holding <= 1'b0;
+        ack_toggle <= !ack_toggle;
       end else if (!host_ready) begin
         holding <= 1'b0;
       end else if (holding) begin

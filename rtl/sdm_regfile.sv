@@ -78,8 +78,11 @@ module sdm_regfile
   end
 
   // an unsupported size takes the two-cycle error response
-  assign ahb_readyout = !error_first;
-  assign ahb_resp = error_first || error_second;
+  // the register file enters reset at the second hclk edge at which hresetn is low, so the data phase of an
+  // address phase taken at the first such edge is cut here: it completes as OKAY with no effect and reads 0,
+  // while a transfer taken before hresetn fell completes, an error response included
+  assign ahb_readyout = !(error_first && hreset_n);
+  assign ahb_resp = (error_first && hreset_n) || error_second;
 
   // write data phase
   always_comb begin
@@ -125,13 +128,13 @@ module sdm_regfile
     end
   end
 
-  assign commit = write_phase && word == CTRL && ahb_wdata[0];
-  assign bist_start = write_phase && word == CTRL && ahb_wdata[1];
+  assign commit = write_phase && hreset_n && word == CTRL && ahb_wdata[0];
+  assign bist_start = write_phase && hreset_n && word == CTRL && ahb_wdata[1];
 
   // read data phase
   always_comb begin
     ahb_rdata = '0;
-    if (read_phase) begin
+    if (read_phase && hreset_n) begin
       case (word)
         ID: begin
           ahb_rdata = ID_VALUE;

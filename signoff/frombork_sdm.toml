@@ -79,6 +79,14 @@ scheme = "synchroniser"
 from = ["u_bist_status.start_toggle", "u_config_sync.ack_toggle", "u_config_sync.commit_toggle", "u_mbist_ctrl.status_toggle"]
 reason = "each handshake between hclk and core_clk is one toggle bit into a two-flop synchroniser"
 
+# the one-flop sample is not a chain that the reset scheme accepts (it needs two stages), so it is listed
+# on its reason; the bench's AHB reset cases test its timing
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_hreset_sync.g_early.assert_stage"]
+reason = "the register file enters reset at the second hclk edge at which hresetn is low, as the interface description says: one sample of hresetn, ANDed with the synchronised reset, resets it; the sample has the rest of the 2.5 ns hclk cycle to settle before the register file's flops read it, and on release the synchronised reset masks it"
+
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
@@ -98,7 +106,7 @@ reason = "each domain's synchronised reset tells the other domain that it is rea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.shadow_noise_scale", "u_config_sync.shadow_amp_prior", "u_config_sync.shadow_trans_prior", "u_config_sync.shadow_warmup", "u_config_sync.shadow_lane_enable"]
+from = ["u_config_sync.shadow_noise_scale", "u_config_sync.shadow_amp_prior", "u_config_sync.shadow_trans_prior", "u_config_sync.shadow_warmup", "u_config_sync.shadow_lane_enable", "u_config_sync.shadow_hold"]
 reason = "the shadow configuration is held from the commit toggle until its acknowledge returns, and the core loads it on the synchronised commit toggle"
 
 [[crossing]]
