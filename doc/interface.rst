@@ -167,9 +167,11 @@ Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
 Writing 1 to ``COMMIT`` copies ``NOISE_SCALE``, ``AMP_PRIOR``, ``TRANS_PRIOR``, ``WARMUP`` and ``LANE_ENABLE`` into the
-shadow and sets ``COMMIT_BUSY``. The core loads the shadow, applies it from the next slot boundary of each partition,
-and acknowledges 528 core cycles after loading it. ``COMMIT_BUSY`` then clears. Register writes while busy change the
-registers but not the shadow.
+shadow and sets ``COMMIT_BUSY`` at once, at the ``hclk`` edge that ends the write, so the next transfer reads it as 1.
+The core loads the shadow, applies it from the window that the specification gives in 'Configuration', and
+acknowledges 528 core cycles after loading it. ``COMMIT_BUSY`` then clears. Register writes while busy change the
+registers but not the shadow. Each time the core leaves reset it loads the shadow again before window 0 (the reload),
+and a reload that carries no commit leaves ``COMMIT_BUSY`` at 0.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -204,35 +206,46 @@ Where requests meet
 ============================================================ =================================================================
 case                                                         outcome
 ============================================================ =================================================================
-``COMMIT`` while ``COMMIT_BUSY``                             held. When the transfer in flight is acknowledged, the registers
+``COMMIT`` while ``COMMIT_BUSY``, the core out of reset      held. When the transfer in flight is acknowledged, the registers
                                                              as they are then are copied to the shadow and sent; busy stays 1
                                                              throughout. Further commits while one is held add nothing.
-``COMMIT`` while the core is in reset                        the shadow is loaded and busy set; the transfer is sent when the
-                                                             core leaves reset and acknowledged as usual
+``COMMIT`` while the core is in reset                        the shadow is loaded and busy set, also while ``COMMIT_BUSY`` is 1.
+                                                             A held commit copies the registers as soon as
+                                                             ``CORE_IN_RESET`` is 1. One transfer of the last shadow is sent
+                                                             when the core leaves reset and is acknowledged as usual.
+``COMMIT`` while the reload after a core reset is in flight  held until the core has loaded the reload, then sent; busy is 1
+                                                             from the write
 register write and ``COMMIT`` in the same transfer order     the write lands first when it is an earlier transfer; a write in
                                                              the transfer after the commit is not in the shadow
 ``BIST_START`` while ``BIST_BUSY``                           ignored
-``BIST_START`` while the core is in reset                    not sent; ``BIST_ABORTED`` is set and ``BIST_BUSY`` stays 0
+``BIST_START`` while the core is in reset                    not sent; ``BIST_ABORTED`` is set, ``BIST_DONE`` cleared,
+                                                             ``BIST_BUSY`` stays 0 and the fail bits are kept
 ``BIST_START`` during traffic                                runs. Every ``llr_valid`` is low from at most 24 cycles after the
                                                              run starts until the banks are filled again after it
 ``COMMIT`` and ``BIST_START`` in one write                   both act, independently
 core reset during a BIST run                                 the run ends: ``BIST_BUSY`` 0, ``BIST_DONE`` 0, ``BIST_ABORTED`` 1
 AHB reset during a BIST run                                  the registers reset; the run completes in the core, and its
                                                              result is loaded when ``hresetn`` is released if the run has
-                                                             ended, else when it ends
-``BIST_START`` after ``hresetn``, before the last result is  runs; the resent result is loaded into neither the fail bits nor
-resent                                                       ``BIST_DONE``, and the run ends with its own result
+                                                             ended, else when it ends. A start whose run has not begun in
+                                                             the core when ``hresetn`` is asserted is dropped, unless the
+                                                             run begins before the core sees the reset, at most three
+                                                             ``hclk`` and three ``core_clk`` cycles later.
+``BIST_START`` before the result resent after ``hresetn``    runs; the resent result is loaded into neither the fail bits nor
+                                                             ``BIST_DONE``, and the run ends with its own result
 write then read of one register, back to back                the read returns the written value
 read of ``CTRL``, reserved bits, unmapped offsets            0, OKAY
 write to a read-only register or an unmapped offset          ignored, OKAY
 ``ahb_size`` other than 2                                    ERROR response (two cycles, ``ahb_readyout`` low in the first),
                                                              no effect
 transfer while ``ahb_sel`` is 0 or ``ahb_ready`` is 0        not taken
-transfer whose address phase was taken before                completed with its data phase: the register file enters reset
-``hresetn`` is sampled low                                   at the second ``hclk`` edge at which ``hresetn`` is low, so the
-                                                             bus must finish a transfer that it started
-transfer during ``hresetn``, or sampled at the first or      not taken; ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
-second ``hclk`` edge at which ``hresetn`` is high            ``ahb_rdata`` 0. The register file leaves reset at the third
+transfer taken before ``hresetn`` is sampled low             completed with its data phase, an ERROR response included: the
+                                                             register file enters reset at the second ``hclk`` edge at which
+                                                             ``hresetn`` is low, so the bus must finish a transfer that it
+                                                             started
+transfer during ``hresetn`` or within two edges after it     not taken when its address phase is sampled at an ``hclk`` edge
+                                                             at which ``hresetn`` is low or at the first or second edge at
+                                                             which it is high; ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
+                                                             ``ahb_rdata`` 0. The register file leaves reset at the third
                                                              such edge, which is the first that takes a transfer
 symbols while the core is in reset or before edge 64         dropped
 ============================================================ =================================================================
