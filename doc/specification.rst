@@ -233,10 +233,17 @@ Each partition keeps one copy of the configuration for each of the four windows 
 warmed up, forward, backward) and passes it from copy to copy at each slot boundary. The coefficients ``c(a)`` are
 computed when a copy is first loaded.
 
-A commit is acknowledged after 528 core cycles, by which time the backward units of every partition have switched to
-it: the configuration reaches a partition within 5 cycles, waits at most 128 cycles for a slot boundary, and is taken
-by the backward unit three slots later (5 + 128 + 384 = 517). Until then the commit reads as busy, and a further commit
-is held (see the interface description).
+A commit that is sent as it is written (no transfer in flight and the core out of reset) applies from window ``w`` when
+its write's data phase ends more than 2 core cycles before the edge at which position 0 of window ``w`` is sampled at
+the ``sym_`` ports. It never applies to window ``w`` when it ends less than 1 cycle before that edge or later, and in
+between the synchronizer decides. The core samples the commit toggle at the first or second edge after the write and
+loads the shadow two edges later, and the row stages then bring it to the ``cfg_`` pins of every partition in time for
+each window whose position 0 reaches the ``sym_`` ports at least one edge after that first sample.
+
+A commit is acknowledged 528 core cycles after the core loads it, by which time the backward units of every partition
+have switched to it: the configuration reaches a partition within 5 cycles, waits at most 128 cycles for a slot
+boundary, and is taken by the backward unit three slots later (5 + 128 + 384 = 517). Until then the commit reads as
+busy, and a further commit is held (see the interface description).
 
 Timing at the ports
 -------------------
@@ -249,7 +256,7 @@ after a core reset.
   ``534 - 2 p`` cycles, at most 534 against the limit of 560.
 * Whenever ``llr_valid`` of a lane is low, its ``llr_data``, ``llr_start`` and ``llr_window`` are 0.
 * From the 24th edge after ``core_rst_n`` is first sampled low, every ``llr_`` output is 0, and it stays 0 until the
-  first valid LLR after the reset.
+  first valid LLR after the reset. Before that edge, each lane shows its scheduled LLRs or 0.
 * The window counter starts at 0 for window 0. Output slots before window 0's carry no valid LLR.
 
 Symbols sampled before edge 64 are dropped. All lanes have the same phase and latency.
@@ -351,8 +358,11 @@ memory writes through its write port and reads through its read port.
 The run ends after the last operation has reached every partition and its compare has settled (the controller waits a
 fixed 16 cycles). The controller then samples all fail bits, releases ``bist_mode``, and sends the result to the
 ``hclk`` domain. Memory ``m = (4 + LANES) p + k`` is bank ``k`` (``k`` 0 to 3) or the forward-metric memory of lane
-``k - 4`` of partition ``p``, and its fail bit is bit ``m`` of the result. A whole run, from the start write to done, takes
-about 1,310 core cycles, against the limit of 4,000.
+``k - 4`` of partition ``p``, and its fail bit is bit ``m`` of the result.
+
+``BIST_DONE`` is set at most 1,310 core cycles after the end of the start write's data phase (1,307 in the testbench of
+run 56), against the limit of 4,000. A start that reaches the controller before the partitions leave reset after a core
+reset waits until they do, at about edge 64, so its ``BIST_DONE`` is set at most 1,310 core cycles after edge 64.
 
 Spine
 -----
@@ -370,9 +380,14 @@ partition ``n / LANES``.
 Resets
 ~~~~~~
 
-Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Each reset is asserted
-asynchronously at its port and released through a two-stage synchronizer in its own domain, and is also synchronized
-into the other domain.
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Each reset may be
+asserted asynchronously at its port. A two-stage synchronizer in its own domain samples it like data, so the registers
+that it resets directly enter reset at the third edge at which the port is low and leave it at the third edge at which
+the port is high. Each reset is also synchronized into the other domain. The register file alone enters reset one
+``hclk`` edge earlier, at the second edge at which ``hresetn`` is low: its reset is a single-flop sample of ``hresetn``
+ANDed with the synchronized reset. The sample has the rest of the 2.5 ns ``hclk`` cycle to settle before the register
+file's flops read it, and on release the synchronized reset masks it, so the register file leaves reset with the rest of
+the domain. The interface description gives what this means for a transfer in flight.
 
 ========================== =================================== =============================================================
 reset                      minimum length                      effect
@@ -399,23 +414,35 @@ Configuration transfer
 
 A commit copies the configuration registers into a shadow in the ``hclk`` domain, which stays unchanged until the core
 acknowledges. A toggle crosses to the core domain through a two-stage synchronizer, and the core loads every field of
-the shadow at once (a qualified crossing). The core then counts 528 cycles and returns the acknowledgement by a toggle.
-Each side also synchronizes the other side's reset. While the core is in reset the register file sends nothing and keeps
-any commit pending, and when the core leaves reset the register file sends the shadow once. This is the reload of the
-committed configuration, and it completes within about 16 core cycles at the specified clocks, well before edge 64.
+the shadow at once (a qualified crossing). For a transfer that carries a commit, the core then counts 528 cycles and
+returns the acknowledgement by a toggle. Each side also synchronizes the other side's reset.
+
+While the core is in reset the register file sends nothing. A commit written then, or one held when the ``hclk`` domain
+sees the core in reset, copies the registers into the shadow at once. When the core leaves reset the register file sends
+the shadow once. This is the reload of the committed configuration, which the core loads well before edge 64. A reload
+carries a commit when one was written or held during the reset or was not yet acknowledged when the reset began, and it
+is then held for the 528 cycles and acknowledged as usual. A reload that carries none is acknowledged as soon as the
+core has loaded it, within about 16 core cycles of edge 0 at the specified clocks. A commit written meanwhile is held
+until then and sent, so it applies from window 0 by the rule of 'Configuration' when its write ends more than 2 core
+cycles before edge 64.
+
+A commit in flight when ``hresetn`` is asserted is loaded whole or not at all, never as the defaults. The shadow and
+the commit toggle enter reset two ``hclk`` cycles after the rest of the ``hclk`` domain, by which time the core has
+seen the reset and loads nothing.
 
 BIST status transfer
 ~~~~~~~~~~~~~~~~~~~~
 
 A start write in the ``hclk`` domain sets busy and clears done and aborted at once, and toggles a start request that
-crosses to the core domain. The controller answers with a status transfer (fail bits held, a toggle crossing back)
-that carries the value of the start toggle it saw. While busy, the register file accepts a status transfer only if it
-carries the current start toggle, and then sets done and clears busy. While not busy it loads the fail bits of any status
-transfer. When the ``hclk`` domain sees the core in reset it clears busy, leaves done low and sets aborted if a run was
-busy. A start written while the core is in reset is not sent and sets aborted. When ``hresetn`` is released the core
-sends its held status once, so the last result reappears. The resent status carries a start toggle of 0, the value
-that the ``hclk`` domain's toggle takes at reset, so it cannot end the first run after the reset, whose toggle is 1.
-Status transfers leave the core at least 16 core cycles apart.
+crosses to the core domain. The controller answers with a status transfer (fail bits held, a toggle crossing back) that
+carries the value of the start toggle it saw. While busy, the register file accepts a status transfer only if it carries
+the current start toggle, and then sets done and clears busy. While not busy it loads the fail bits of any status
+transfer. When the ``hclk`` domain sees the core in reset while a run is busy, it clears busy, leaves done low and sets
+aborted. A core reset with no run busy changes no BIST status. A start written while the core is in reset is not sent,
+clears done and sets aborted. When ``hresetn`` is released the core sends its held status once, so the last result
+reappears. The resent status carries a start toggle of 0, the value that the ``hclk`` domain's toggle takes at reset, so
+it cannot end the first run after the reset, whose toggle is 1. Status transfers leave the core at least 16 core cycles
+apart.
 
 Clocks and modes
 ----------------
@@ -466,21 +493,42 @@ the input and output registers along the east edge. Every pin is on the east (sp
 north to south: lane 0 symbols, lane 0 LLRs, clock, reset, configuration, BIST and test, and at ``LANES`` = 2 lane 1
 LLRs and lane 1 symbols.
 
-The partition routes on M1 to M6. One third of the M6 tracks is kept free for chip buses, as horizontal bands that
-the partition's wires, pins and straps avoid. The grid has M1 and M2 rails, vertical M5 straps across the whole partition
-(over the macros too) and horizontal M6 straps in the rest of M6. The M5 straps are the only layer that joins the
-horizontal M2 rails to the horizontal M6 straps, so they must cross the logic area. The supply pins are the M6 straps.
+The partition routes on M1 to M6. At least one third of its M6 tracks is kept free for chip buses, as horizontal bands
+that the partition's wires, pins and straps avoid. Its height is cut into slices of about 16.2 um, with one band in the
+middle of each. Every band is a whole number of M6 tracks at the 0.064 um pitch, rounded up so that the bands hold at
+least one third of the partition's tracks. The target check counts the M6 tracks in bands over the partition, in the
+partition's own database and over each partition of the top, and fails under one third. The grid has M1 and M2 rails,
+vertical M5 straps across the whole partition (over the macros too) and horizontal M6 straps in the rest of M6. The M5
+straps are the only layer that joins the horizontal M2 rails to the horizontal M6 straps, so they must cross the logic
+area. The supply pins are the M6 straps.
 
 Top
 ~~~
 
 Two partition columns of four rows, with plain channels of at most 10 um between rows and the spine between the columns.
-The north band holds the input port registers, the register file, the BIST controller and the test ports; the south
-band holds the output port registers. The top routes up to M7, with M7 straps joining the partitions' M6 straps and an
-M8 and M9 mesh above. The M6 bands reserved over the partitions continue across the spine and the channels at the same
-heights, from the west die edge to the east, and are kept free of top-level signals and straps. The core clock enters
-at the north edge above the spine and runs down a trunk in the spine with a tap at each row. The ``hclk`` tree stays in
-the north band. The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5% at the top.
+The north band holds the input port registers, the register file, the BIST controller and the test ports; the south band
+holds the output port registers. The top routes up to M7, with M7 straps joining the partitions' M6 straps and an M8 and
+M9 mesh above. The M6 bands reserved over the partitions continue across the spine and the channels at the same heights,
+from the west die edge to the east, and are kept free of top-level signals and straps. The partitions' M6 pins and
+obstructions reach their side edges, so the top's ECO keeps M7 out of a strip from 0.1 um outside to 0.3 um inside each
+side edge of every partition, where a via from M7 down to M6 would put its M6 pad against the partition's M6. The core
+clock enters at the north edge above the spine and runs down a trunk in the spine with a tap at each row. The ``hclk``
+tree stays in the north band. The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5% at the top.
+
+Every routing stage (global route, detailed route, the ECO and its repair round) takes its layers from one setting for
+each level. M1 holds the cells' pins and rails, so signals start at M2.
+
+========== ============ ============
+level      signals      clocks
+========== ============ ============
+partition  M2 to M6     M2 to M6
+top        M2 to M7     M5 to M7
+========== ============ ============
+
+The top's clock wires run hundreds of um, and on M2 and M3 they would put the south band's registers about 60 ps behind
+the spine's at FF, so they stay on M5 to M7, as the tree was built for. The target check in CI reads this setting and
+fails on layers outside M2 to M6 in the partition or M2 to M7 at the top, and on a flow script that sets routing layers
+of its own.
 
 Clock trees
 ~~~~~~~~~~~
@@ -517,11 +565,12 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 After the scan flops are swapped in, the cells take 4,396 um2 and the five macros 1,725.5 um2 (four banks of 16.72 x
-21.6 um and one metric memory of 8.36 x 33.6 um). At 52% utilization the core needs 11,772 um2, and at 1.3 to 1 that
-is 123.98 x 95.04 um (a height of 352 rows of 0.27 um, and a width of whole sites). With a 1.08 um margin the die is
+21.6 um and one metric memory of 8.36 x 33.6 um). At 52% utilization the core needs 11,772 um2, and at 1.3 to 1 that is
+123.98 x 95.04 um (a height of 352 rows of 0.27 um, and a width of whole sites). With a 1.08 um margin the die is
 126.144 x 97.2 um, whose width is a multiple of 1.728 um, where the site and the vertical tracks meet again, so that a
 mirrored copy stays on the top's tracks. The four banks take 86.4 um of the 95.04 um column, so the three channels
-between them are at most 2.9 um. The M6 bands are one third of each slice of about 16 um, 32.3 um of the 97.2 um height.
+between them are at most 2.9 um. The 97.2 um height holds 1,519 M6 tracks and gives six slices of 16.2 um, each with a
+band of 85 tracks (5.44 um) in its middle, 510 of the 1,519 tracks.
 
 Top outline
 ~~~~~~~~~~~
@@ -582,9 +631,9 @@ of the period (an output delay of 40%, 500 ps). Both leave room for detours arou
 Latency and BIST
 ~~~~~~~~~~~~~~~~
 
-The latency of 534 cycles is derived in 'Latency' above. A BIST run takes 1,280 cycles of operations, 16 cycles to
-settle, and the two crossings of the start and the status, about 1,307 cycles from the start write to done as seen by
-software, against the limit of 4,000.
+The latency of 534 cycles is derived in 'Latency' above. A BIST run is 1,280 cycles of operations, 16 cycles to settle
+and the two crossings of the start and the status, which give the bound of 'Memory BIST' above against the limit of
+4,000.
 
 Two lanes a partition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -663,12 +712,13 @@ is therefore 155.088 x 119.34 um at 51.8% and 1.30 to 1, and the die 157.248 x 1
 The four banks take 86.4 um of the 119.34 um column. The spare 32.94 um would give channels of 10.98 um, so they are
 held to 10 um (9.98 um once the banks are snapped to the rows) and the column stands in the middle of the height. The
 metric memory of lane 0 stands in the middle of the north half and that of lane 1 in the middle of the south half, east
-of the banks and their collars, pins east. The 121.5 um height gives eight slices of 15.19 um, each with a band of 5.056
-um (79 M6 tracks) in its middle, 40.45 um or 33.3% of the height.
+of the banks and their collars, pins east. The 121.5 um height holds 1,899 M6 tracks and gives eight slices of 15.19 um,
+each with a band of 80 tracks (5.12 um) in its middle, 640 of the 1,899 tracks.
 
 Each lane adds 102 pins (its symbols, LLRs, lane enable and metric memory's fail bit) to the 102 that the lanes share,
-306 in all. All of them are on the east edge, on 906 places of the M4 and M6 tracks outside the bands (204 on 722 at one
-lane), in the order given in 'Partition'.
+306 in all. All of them are on the east edge, in the order given in 'Partition'. In run 28's floorplan they had 906
+places on the M4 and M6 tracks outside the bands (204 on 722 at one lane). The bands of the current floorplan are one
+track taller, which can leave fewer M6 places, and the next layout run of each partition gives the count.
 
 Placed at SS with placement parasitics and ideal clocks, the partition has a worst setup slack of +2.6 ps (run 28), on a
 path inside lane 1's forward branch metric. The configuration registers are shared by both lanes. Their worst paths into
