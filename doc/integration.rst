@@ -8,14 +8,14 @@ holds six memories. The ports and registers of both are described in the Frombor
 function and timing behind them in the Frombork-SDM specification. Where the derivative differs, its figures are given
 beside those of ``frombork_sdm``.
 
-Each figure names the run that made it. Run 26 is the last ``make signoff`` from a clean checkout (commit 9c9a7f2),
-earlier runs are named where a figure comes from them.
+Each figure names the run that made it. Run 56 is the last ``make signoff`` from a clean checkout (commit e0022e5), and
+release 1.1 is run 26 (commit 9c9a7f2).
 
 The derivative is signed off at its partition and not at its top. Its partition gave SIGNOFF PASS in a clean ``make
 signoff CONFIG=16lane`` at commit e0022e5 (run 55). Its top, routed and taken through its ECO and repair round in
 run 57 on run 55's partition views, passed every check of the sign-off command that had ended but ``routing``, which
 fails on three M6 shorts at the partitions' side edges. Figures of the derivative in these notes come from runs 30,
-31, 55 and 57, each named; the top's hand-off views and insertion delays are not made yet.
+31, 44, 55 and 57, each named; the top's hand-off views and insertion delays are not made yet.
 
 Views
 -----
@@ -56,10 +56,11 @@ The abstract of the partition is the one the top was built with (``flow/views.tc
 without a layout in the stream, so a merged GDS of the chip has empty cells ``fakeram7_128x64`` and
 ``fakeregfile_128x64``, 40 instances in all.
 
-The derivative's views come from ``make handoff CONFIG=16lane`` once its top is routed, and have not been written. Its
-top of run 31 was built with the partition's abstract and timing models that ``flow/views.tcl`` wrote from run 30's
-routed partition, with the partition's eight M6 bands open. A merged GDS of the derivative has 48 empty memory cells,
-32 ``fakeram7_128x64`` and 16 ``fakeregfile_128x64``.
+The derivative's views come from ``make handoff CONFIG=16lane``. The partition's views were written from run 55's
+partition, and each mode's SDC read clean in plain ``sta``. The top's views follow from a top that signs off and have
+not been written. The top of run 57 was built with the partition's abstract and timing models that ``flow/views.tcl``
+wrote from run 55's routed partition, with the partition's eight M6 bands open. A merged GDS of the derivative has 48
+empty memory cells, 32 ``fakeram7_128x64`` and 16 ``fakeregfile_128x64``.
 
 Outline and orientation
 -----------------------
@@ -75,8 +76,8 @@ origin                           on a multiple of 1.728 um in x, where the    th
                                  site and the vertical tracks meet again,
                                  and of 8.64 um in y, where the rows and the
                                  M4 and M6 tracks meet again
-routing layers used by the macro signals on M1 to M7, supplies on M1, M2 and  the same settings; the supplies are built
-                                 M5 to M9                                     (run 31), the signals not yet routed
+routing layers used by the macro signals on M1 to M7, supplies on M1, M2 and  the same (run 57)
+                                 M5 to M9
 partitions                       two columns of four rows, 126.144 x 97.2 um  the same arrangement, 157.248 x 121.5 um
                                  each, the east column mirrored               each (run 30), with channels of 8.1 um
                                                                               between the rows and a spine of 45.79 um
@@ -123,8 +124,8 @@ partition's from run 55.
 The derivative has the same pin depth and the same order, with 707 signal pins on the north edge and 1,120 on the
 south edge, 914 of them on M5 and 913 on M7. Partition ``p`` serves lanes ``2p`` and ``2p + 1``, so the west column
 serves lanes 0, 1, 4, 5, 8, 9, 12 and 13 and the east column the other eight. The positions below are those of run
-31's top after its clock tree, as ``flow/top_pins.tcl`` placed them. Its pin order file is written once the top is
-routed.
+31's top after its clock tree, as ``flow/top_pins.tcl`` placed them. Its pin order file is written with the top's
+hand-off views.
 
 ===== ===================================================================== ===================
 edge  pins of ``frombork_sdm_16lane``, west to east                         x (um)
@@ -146,13 +147,21 @@ south LLRs of lanes 2, 3, 6, 7, 10, 11, 14 and 15                           182.
 M6 bands for chip buses
 -----------------------
 
-One third of the M6 tracks over every partition is kept free for chip buses that cross the subsystem. The bands run
-horizontally from the west edge to the east edge of the macro at the same heights over the partitions, the spine and
-the channels. Each is 5.376 um high, 84 M6 tracks at the 0.064 um pitch, and they repeat every 16.192 um within a row of
-partitions. The top's abstract leaves exactly these bands open on M6 and blocks the rest of M6 and every other layer.
+At least one third of the M6 tracks over every partition is kept free for chip buses that cross the subsystem. The bands
+run horizontally from the west edge to the east edge of the macro at the same heights over the partitions, the spine and
+the channels. Each partition has one band in the middle of each slice of about 16 um of its height. A band is a whole
+number of M6 tracks at the 0.064 um pitch, rounded up so that the bands hold at least one third of the partition's
+tracks: 6 bands of 85 tracks (510 of 1,519) in ``sdm_partition`` and 8 bands of 80 tracks (640 of 1,899) in
+``sdm_partition_2lane`` (Frombork-SDM specification, 'Floorplan'). The top's abstract leaves exactly these bands open on
+M6 and blocks the rest of M6 and every other layer. A chip bus in a band must stay on M6 across the whole macro, since
+M5 below the bands and M7 above them are blocked.
+
+The tables give the band bottoms of the top's abstract from the routed top of run 20 and of the M6 obstructions of run
+31's floorplan. Their bands are one track shorter than those of the current floorplan, each of which keeps that bottom
+or starts one track lower, and the next layout run of each top gives the current heights.
 
 ====== =========================================================================================================
-row    band bottoms, y in um from the macro's origin (each band is 5.376 um high)
+row    band bottoms in ``frombork_sdm`` (run 20), y in um from the macro's origin
 ====== =========================================================================================================
 0      335.920, 352.112, 368.304, 384.496, 400.688, 416.880
 1      232.240, 248.432, 264.624, 280.816, 297.008, 313.200
@@ -160,18 +169,14 @@ row    band bottoms, y in um from the macro's origin (each band is 5.376 um high
 3      24.880, 41.072, 57.264, 73.456, 89.648, 105.840
 ====== =========================================================================================================
 
-The heights are those of the top's abstract from the routed top of run 20, and ``flow/check_bands.py`` found all 24
-bands free of metal in the top's stream of run 20. A chip bus in a band must stay on M6 across the whole macro, since
-M5 below the bands and M7 above them are blocked.
+``flow/check_bands.py`` found all 24 bands free of metal in the top's streams of runs 20 and 56.
 
-The derivative's partition has eight bands, each 5.056 um high (79 M6 tracks), which repeat every 15.168 or 15.232 um
-within a row of partitions, 32 bands in all. The table gives them as the M6 obstructions of run 31's top, which
-``flow/top_floorplan.tcl`` carries from the partition across the die and which the top's abstract leaves open.
-``flow/check_bands.py`` found the partition's eight bands free of metal in the partition's stream of run 30. The
-check of the top's stream waits for the routed top.
+The derivative has 32 bands, which ``flow/top_floorplan.tcl`` carries from the partition across the die and which the
+top's abstract leaves open. ``flow/check_bands.py`` found the partition's eight bands free of metal in the partition's
+streams of runs 30 and 55, and all 32 free in the top's stream of run 57.
 
 ====== ===========================================================================================================
-row    band bottoms in ``frombork_sdm_16lane``, y in um from the macro's origin (each band is 5.056 um high)
+row    band bottoms in ``frombork_sdm_16lane`` (run 31), y in um from the macro's origin
 ====== ===========================================================================================================
 0      413.296, 428.464, 443.696, 458.864, 474.032, 489.264, 504.432, 519.600
 1      283.696, 298.864, 314.096, 329.264, 344.432, 359.664, 374.832, 390.000
@@ -206,12 +211,13 @@ feed assumed by the top's IR analysis          every M9 strap of each rail along
 static IR drop at the top, VDD and VSS         0.57% and 0.47% (run 26), at SS with each partition at its own
                                                run's 42.4 mW
 static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 20)
+derivative's top, VDD and VSS                  0.74% and 0.65% (run 57, a top that is not signed off)
+derivative's partition, VDD and VSS            1.42% and 1.41% (run 55)
+derivative, both levels, VDD and VSS           2.16% and 2.07% against 3% (run 57's IR split)
 ============================================== ====================================================================
 
-No IR-drop analysis has been run on either level of the derivative. To size its grids, the specification bounds the
-top's drop at 0.26% of the supply, with about 93 mA a partition estimated from run 26's power (Frombork-SDM
-specification, 'Power grids at two lanes'). That bound is an estimate and not a measurement, and the partition's own
-drop is still to be measured.
+The specification sized the derivative's grids on an estimated bound of 0.26% at the top (Frombork-SDM specification,
+'Power grids at two lanes'). Run 57's analysis reads more, 0.74%, and stays within the top's share of 1.5%.
 
 Power
 -----
@@ -250,8 +256,8 @@ spine's; the sign-off command's 1.6 versions count each partition with its own s
 at SS, the same configurations give run 26's 42.4 mW for the partition and 9.5 mW for the spine.
 
 The derivative's power comes from the same analysis on run 55's partition and run 57's routed top (``make power
-CONFIG=16lane``; the top is not signed off, since its ``routing`` fails on three shorts, so these figures may move
-with the change that mends them). Its workload is the same, with 16 lanes:
+CONFIG=16lane``; the top is not signed off, since its ``routing`` failed on three shorts, so these figures may move
+with the layout that mends them). Its workload is the same, with 16 lanes:
 
 =========================== ================ ================
 part                        SS, 0.63 V       TT, 0.7 V
@@ -293,7 +299,7 @@ clocks and extracted parasitics. Each hand-off SDC gives them in a comment, and 
 the late arrival with its spread at each corner.
 
 The derivative's clocks enter at the same edge and on the same layers, ``core_clk`` at x = 124.908 um and ``hclk`` at
-x = 125.904 um (run 31). The insertion delays at its top need the routed top and are not yet available.
+x = 125.904 um (run 31). The insertion delays at its top come with its hand-off views, which have not been written.
 
 ================================ ========================================================================================
 clock in ``frombork_sdm_16lane`` insertion delay at the registers, SS / TT / FF
@@ -308,7 +314,7 @@ The partition's figure is the one that ``flow/views.tcl`` writes with the partit
 balanced against. It is not the hand-off SDC's mean arrival of the table above: by the views' method, run 26's 8-lane
 partition reads 230.9 / 176.2 / 145.7 ps. At the clock tree of run 31, with placement parasitics, the spine's
 ``core_clk`` registers read 651.1 ps at SS and 418.0 ps at FF on average, and the partitions' registers 639.7 and 428.3
-ps. These are estimates from a top that is not routed, and the hand-off figures replace them.
+ps. These are estimates from run 31's unrouted top, and the hand-off figures replace them.
 
 Setup uncertainty is 25 ps and hold uncertainty 10 ps in every mode, with 5% on-chip variation on cells and nets and
 10% on the memories, which have only a typical view.
@@ -321,7 +327,7 @@ of runs 22 to 26 read, for each of the 75 outputs with a setup path in func (all
 earliest arrival with the early derate against the latest without derates: 0.902 to 0.912 of it at FF and 0.899 to
 0.910 at TT. The derate matches nothing when the top is read flat with the partitions' netlists, where the cells' own
 derates hold. The derivative's top gives its partitions' views the same derate. The probe of the 2-lane partition's
-views is part of its own sign-off, whose result is not yet available.
+views, part of its own sign-off, passed in run 55.
 
 Port budgets
 ------------
@@ -395,10 +401,12 @@ both           both of the above            the core loads the default configura
 After power-up the chip should assert both resets together, release them in either order, and then:
 
 #. Start AHB-Lite transfers at the third ``hclk`` edge at which ``hresetn`` is sampled high, the first that takes one.
-#. Read ``STATUS`` until ``CORE_IN_RESET`` is 0.
-#. Write ``NOISE_SCALE``, ``AMP_PRIOR``, ``TRANS_PRIOR``, ``WARMUP`` and ``LANE_ENABLE``, write 1 to ``COMMIT`` in
-   ``CTRL``, and read ``STATUS`` until ``COMMIT_BUSY`` is 0.
-#. Send symbols. Symbols sampled before edge 64 after the core reset are dropped.
+#. Write ``NOISE_SCALE``, ``AMP_PRIOR``, ``TRANS_PRIOR``, ``WARMUP`` and ``LANE_ENABLE``, and write 1 to ``COMMIT`` in
+   ``CTRL``. A commit written while ``CORE_IN_RESET`` is 1 is loaded as the core leaves reset, and one written after
+   ``CORE_IN_RESET`` reads 0 is loaded after the reload of the committed configuration. Either applies from window 0
+   when its write ends more than 2 ``core_clk`` cycles before edge 64, and otherwise from a later window, the windows
+   before it taking the defaults (Frombork-SDM specification, 'Configuration transfer').
+#. Send symbols from edge 64. Symbols sampled before edge 64 after the core reset are dropped.
 
 Every ``llr_`` output is 0 from the 24th ``core_clk`` edge after ``core_rst_n`` is first sampled low until the first
 valid LLR after the reset. A transfer whose address phase was taken before ``hresetn`` is sampled low is completed, so
@@ -432,15 +440,17 @@ and ``scan_out``. There are 35,720 scan flops, and the longest chain has 573, ag
 1,200 (run 20). A chain never mixes clock domains or ends on a synchronizer's first stage. Shifting every chain through
 the flat netlists passed in run 20. Shift is the only test mode that is timed, so capture at speed is not signed off.
 
-The derivative has 56,744 scan flops on the same 64 chains, and its longest chain has 897, against the same limit.
-Its chains follow the same rules, and its flat shift simulation needs the routed top and has not been run.
+In run 57 the derivative has 56,752 scan flops on the same 64 chains, 6,278 in each partition (one more than in run
+30, whose chains the table gives), and its longest chain has 897, against the same limit. Its chains follow the same
+rules. Shifting every chain through its flat netlists passed in runs 44 and 57.
 
 Memory BIST
 -----------
 
-The BIST controller runs March C- at the core clock on all 40 memories at once, and is started and read over
-AHB-Lite. A run takes about 1,307 ``core_clk`` cycles from the start write to ``BIST_DONE``, and 1,351 when it is started
-right after a core reset (run 3). The flat simulation of run 20 took 1,306 to 1,307 cycles, and 1,354 right after a core reset.
+The BIST controller runs March C- at the core clock on all 40 memories at once, and is started and read over AHB-Lite.
+The Frombork-SDM specification, 'Memory BIST', bounds the time from the start write to ``BIST_DONE`` and gives the
+longer wait of a start written just after a core reset. The flat simulation of run 20 took 1,306 to 1,307 ``core_clk``
+cycles, and 1,354 for the start just after the core reset.
 
 #. Read ``STATUS`` (0x008) until ``CORE_IN_RESET`` (bit 8) and ``BIST_BUSY`` (bit 4) are 0.
 #. Write 0x0000_0002 to ``CTRL`` (0x004), which sets ``BIST_START``.
@@ -479,8 +489,8 @@ l = 0 and 1                     128 x 64
 ================ ============== ================================ ==================================================
 
 The derivative's controller runs the same March C- on all 48 memories at once, so a run takes as many cycles as above
-(Frombork-SDM specification, 'Two lanes a partition'). Its flat memory BIST simulation needs the routed top and has not
-been run.
+(Frombork-SDM specification, 'Two lanes a partition'). Its flat memory BIST simulation passed in runs 44 and 57, with
+1,354 cycles for the start just after the core reset.
 
 Estimates
 ---------
@@ -501,9 +511,10 @@ Open items
 
 * ``frombork_sdm`` is signed off (release 1.1, run 26); its hold at FF passes by 3.8 ps.
 * ``frombork_sdm`` signs off again with the current scripts in a clean ``make signoff`` at commit e0022e5 (run 56).
-* ``frombork_sdm_16lane`` is not signed off: ``routing`` fails on three M6 shorts where nets climb to M7 just inside
-  a partition's side edge (run 57). Its hand-off views and insertion delays at the top follow from a top that signs
-  off, and its power and IR figures here may move with the change that mends the shorts.
+* ``frombork_sdm_16lane`` is not signed off: ``routing`` failed on three M6 shorts where nets climb to M7 just inside
+  a partition's side edge (run 57). The top's ECO now keeps M7 out of 0.3 um inside each side edge as well, and the
+  next layout run of the top shows whether that mends them. Its hand-off views and insertion delays at the top follow
+  from a top that signs off, and its power and IR figures here may move with that layout.
 * ``sdm_partition_2lane`` is signed off (run 55): setup +10.2 ps at SS, hold +2.7 ps at FF, the memory paths in
   functional mode at least 531.0 ps (an estimate on the typical-only views). Its hand-off views were made from run
   55's partition, and its pin order is in ``doc/handoff/``.
