@@ -209,8 +209,8 @@ case                                                         outcome
 ``COMMIT`` while ``COMMIT_BUSY``, the core out of reset      held. When the transfer in flight is acknowledged, the registers
                                                              as they are then are copied to the shadow and sent; busy stays 1
                                                              throughout. Further commits while one is held add nothing.
-``COMMIT`` while the core is in reset                        the shadow is loaded and busy set, also while ``COMMIT_BUSY`` is 1.
-                                                             A held commit copies the registers as soon as
+``COMMIT`` while the core is in reset                        the shadow is loaded and busy set, also while ``COMMIT_BUSY``
+                                                             is 1. A held commit copies the registers as soon as
                                                              ``CORE_IN_RESET`` is 1. One transfer of the last shadow is sent
                                                              when the core leaves reset and is acknowledged as usual.
 ``COMMIT`` while the reload after a core reset is in flight  held until the core has loaded the reload, then sent; busy is 1
