@@ -151,7 +151,7 @@ At least one third of the M6 tracks over every partition is kept free for chip b
 run horizontally from the west edge to the east edge of the macro at the same heights over the partitions, the spine and
 the channels. Each partition has one band in the middle of each slice of about 16 um of its height. A band is a whole
 number of M6 tracks at the 0.064 um pitch, rounded up so that the bands hold at least one third of the partition's
-tracks: 6 bands of 85 tracks (510 of 1,519) in ``sdm_partition`` and 8 bands of 80 tracks (640 of 1,899) in
+tracks: 6 bands of 85 tracks (510 of 1,519) in ``sdm_partition`` and 8 bands of 80 tracks (640 of 1,898) in
 ``sdm_partition_2lane`` (Frombork-SDM specification, 'Floorplan'). The top's abstract leaves exactly these bands open on
 M6 and blocks the rest of M6 and every other layer. A chip bus in a band must stay on M6 across the whole macro, since
 M5 below the bands and M7 above them are blocked.

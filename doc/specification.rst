@@ -712,8 +712,8 @@ is therefore 155.088 x 119.34 um at 51.8% and 1.30 to 1, and the die 157.248 x 1
 The four banks take 86.4 um of the 119.34 um column. The spare 32.94 um would give channels of 10.98 um, so they are
 held to 10 um (9.98 um once the banks are snapped to the rows) and the column stands in the middle of the height. The
 metric memory of lane 0 stands in the middle of the north half and that of lane 1 in the middle of the south half, east
-of the banks and their collars, pins east. The 121.5 um height holds 1,899 M6 tracks and gives eight slices of 15.19 um,
-each with a band of 80 tracks (5.12 um) in its middle, 640 of the 1,899 tracks.
+of the banks and their collars, pins east. The 121.5 um height holds 1,898 M6 tracks and gives eight slices of 15.19 um,
+each with a band of 80 tracks (5.12 um) in its middle, 640 of the 1,898 tracks.
 
 Each lane adds 102 pins (its symbols, LLRs, lane enable and metric memory's fail bit) to the 102 that the lanes share,
 306 in all. All of them are on the east edge, in the order given in 'Partition'. In run 28's floorplan they had 906
