@@ -16,7 +16,8 @@ module frombork_sdm_tb;
   localparam int MAX_GROUPS = 256;
   localparam int REPORT_LIMIT = 24;
   localparam int RESET_ZERO_EDGES = 24;
-  localparam int HRESET_SETTLE_EDGES = 3;
+  localparam int HRESET_SETTLE_EDGES = 2;
+  localparam real HRESET_FALL_NS = 0.1;
   localparam int LATENCY_WINDOWS = 8;
 
   // plan events
@@ -49,6 +50,7 @@ module frombork_sdm_tb;
   localparam int ATTRIBUTE_ERROR = 8;
   localparam int ATTRIBUTE_OTHER_WAIT = 9;
   localparam int ATTRIBUTE_WITHDRAW = 10;
+  localparam int ATTRIBUTE_RESET_AFTER = 14;
 
   // registers
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -96,6 +98,7 @@ module frombork_sdm_tb;
     logic withdraw;
     logic unchecked;
     logic early;
+    logic reset_after;
     logic [2:0] tag;
   } transfer_t;
 
@@ -426,6 +429,7 @@ module frombork_sdm_tb;
   logic wait_response = 1'b0;
   bit ahb_flush = 1'b0;
   bit hreset_release_request = 1'b0;
+  bit hreset_armed = 1'b0;
   int release_probes = 0;
   int hreset_low_edges = 0;
   bit poll_running = 1'b0;
@@ -446,6 +450,17 @@ module frombork_sdm_tb;
   always @(posedge hclk) begin
     hclk_edge++;
     if (!hresetn) hreset_low_edges++;
+    // hresetn falls just after the edge that takes the address phase of a transfer marked for it
+    if (hreset_armed && sampled_ready) begin
+      hreset_armed = 1'b0;
+      fork
+        begin
+          #(HRESET_FALL_NS);
+          hresetn = 1'b0;
+          hreset_low_edges = 0;
+        end
+      join_none
+    end
   end
 
   function automatic bit ahb_idle();
@@ -480,6 +495,10 @@ module frombork_sdm_tb;
       if (sampled_resp !== 1'b1 || data_phase_waits != 1 || wait_response !== 1'b1)
         fail($sformatf("%s: expected a two-cycle ERROR response, saw %0d wait cycles, resp %b then %b", name,
                        data_phase_waits, wait_response, sampled_resp));
+      return;
+    end
+    if (data_phase_waits == 1 && wait_response === 1'b1 && sampled_resp === 1'b0) begin
+      fail($sformatf("%s: ERROR response cut after its first cycle", name));
       return;
     end
     if (sampled_resp !== 1'b0) fail($sformatf("%s: ERROR response", name));
@@ -520,8 +539,9 @@ module frombork_sdm_tb;
       hresetn = 1'b1;
       release_probes = 2;
     end
-    // The register file sees hresetn two edges late, so a transfer whose address it sampled before then still
-    // gets its write data; the bus then stays idle. Nothing of either transfer is checked.
+    // The register file enters reset at the second hclk edge at which hresetn is low, so a transfer that it took
+    // before then may still be in its data phase; the bus then stays idle. Nothing of either transfer is checked,
+    // because hresetn falls here at any phase of hclk.
     if (ahb_flush) begin
       ahb_flush = 1'b0;
       if (sampled_ready) address_phase.unchecked = 1'b1;
@@ -534,6 +554,7 @@ module frombork_sdm_tb;
       data_phase_waits = 0;
       wait_response = 1'b0;
       address_phase = next_transfer();
+      if (address_phase.reset_after) hreset_armed = 1'b1;
     end else begin
       data_phase_waits++;
       wait_response = sampled_resp;
@@ -554,8 +575,10 @@ module frombork_sdm_tb;
     sampled_ready = ahb_ready;
     sampled_resp = ahb_resp;
     sampled_rdata = ahb_rdata;
-    if (!hresetn && hreset_low_edges >= HRESET_SETTLE_EDGES && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0))
-      fail($sformatf("during hresetn ahb_readyout %b ahb_resp %b", ahb_readyout, ahb_resp));
+    if (!hresetn && hreset_low_edges >= HRESET_SETTLE_EDGES
+        && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0))
+      fail($sformatf("during hresetn ahb_readyout %b ahb_resp %b ahb_rdata 0x%08h", ahb_readyout, ahb_resp,
+                     ahb_rdata));
   end
 
   // a value that holds: wait for the first value, count the reads that return it, then expect the second
@@ -593,6 +616,7 @@ module frombork_sdm_tb;
     transfer.expect_error = attributes[ATTRIBUTE_ERROR];
     transfer.other_wait = attributes[ATTRIBUTE_OTHER_WAIT];
     transfer.withdraw = attributes[ATTRIBUTE_WITHDRAW];
+    transfer.reset_after = attributes[ATTRIBUTE_RESET_AFTER];
     transfer.tag = TAG_PLAIN;
     return transfer;
   endfunction
@@ -657,9 +681,12 @@ module frombork_sdm_tb;
         if (poll_met && argument[4] != 0 && poll_edge - segment_origin < int'(argument[4]))
           fail($sformatf("register 0x%03h reached 0x%08h at edge %0d, before edge %0d", argument[0], argument[2],
                          poll_edge - segment_origin, argument[4]));
-        if (poll_met && argument[5] != 0 && poll_edge - segment_origin > int'(argument[5]))
+        else if (poll_met && argument[5] != 0 && poll_edge - segment_origin > int'(argument[5]))
           fail($sformatf("register 0x%03h reached 0x%08h at edge %0d, after edge %0d", argument[0], argument[2],
                          poll_edge - segment_origin, argument[5]));
+        else if (poll_met && (argument[4] != 0 || argument[5] != 0))
+          $display("register 0x%03h reached 0x%08h at edge %0d", argument[0], argument[2],
+                   poll_edge - segment_origin);
       end
       EVENT_SYNC: drain();
       EVENT_CORE_RESET_ASSERT: core_rst_n = 1'b0;

@@ -39,6 +39,11 @@ WAIT_CORE = 16
 FAULT_SET = 17
 HOLD = 18
 
+# transfer attributes
+SIZE_GIVEN = 1 << 3
+ERROR_RESPONSE = 1 << 8
+RESET_AFTER = 1 << 14
+
 # registers
 ID = 0x000
 CTRL = 0x004
@@ -71,6 +76,13 @@ MARGIN = 24
 BIST_QUIET = 48
 RESET_ZERO_EDGES = 24
 SLOT_START = model.FIRST_SYMBOL_EDGE
+COMMIT_HOLD = 528
+HRESET_LOW_EDGES = 8
+
+# Edge after a core reset's release at which a commit is written, in the configuration set. The reload that the
+# release sends is acknowledged by about edge 16, and a commit written up to about edge 58 still takes effect
+# from window 0 (found by simulation). The run fails if window 0 misses it.
+RELEASE_COMMIT = 40
 
 
 # folder of each configuration's files under tests/cases
@@ -91,6 +103,10 @@ class Subsystem:
     # bit of BIST_FAIL0 and BIST_FAIL1: banks 0 to 3, then the metric memory of each lane
     def memory(self, partition, index):
         return self.memories_per_partition * partition + index
+
+
+def size_attribute(size):
+    return SIZE_GIVEN | size
 
 
 def slot_edge(window, position=0):
@@ -202,11 +218,11 @@ class Scenario:
         assert len(words) <= EVENT_WORDS
         self.events.append(words + [0] * (EVENT_WORDS - len(words)))
 
-    def write(self, address, data, edge=AFTER, delay=0):
-        self.event(WRITE, edge, delay, address, data)
+    def write(self, address, data, edge=AFTER, delay=0, attributes=0):
+        self.event(WRITE, edge, delay, address, data, 0, attributes)
 
-    def read(self, address, value, mask=0xFFFFFFFF, edge=AFTER, delay=0):
-        self.event(READ, edge, delay, address, value, mask)
+    def read(self, address, value, mask=0xFFFFFFFF, edge=AFTER, delay=0, attributes=0):
+        self.event(READ, edge, delay, address, value, mask, attributes)
 
     def poll(self, address, mask, value, timeout, earliest=0, latest=0, edge=AFTER, delay=0):
         self.event(POLL, edge, delay, address, mask, value, timeout, earliest, latest)
@@ -411,8 +427,43 @@ def config_scenario(subsystem):
     expected = segment_expected(segment.stimulus, schedule)
     scenario.add_segment(segment, expected, hold=40)
     reorder_release(scenario, release_at)
+
+    # both resets at their minimum lengths, then a commit shortly after the release: the reload of the defaults
+    # is acknowledged as soon as the core has loaded it, so the commit is sent at once and has window 0
+    scenario.event(CORE_RESET_ASSERT, len(expected))
+    scenario.event(AHB_RESET_ASSERT)
+    scenario.event(AHB_RESET_RELEASE, AFTER, 0, HRESET_LOW_EDGES)
+    expected = commit_after_release(scenario, random_configuration(generator, lanes))
+
+    # the same after a core reset alone, whose reload carries the last commit
+    scenario.event(CORE_RESET_ASSERT, len(expected))
+    expected = commit_after_release(scenario, random_configuration(generator, lanes))
+
+    # a commit while the core is in reset is sent on the release and held for the count as usual
+    scenario.event(CORE_RESET_ASSERT, len(expected))
+    scenario.poll(STATUS, CORE_IN_RESET, CORE_IN_RESET, 100)
+    during = random_configuration(generator, lanes)
+    scenario.commit(during)
+    scenario.event(SYNC)
+    segment = Segment(generator, lanes, 3)
+    expected = segment_expected(segment.stimulus, [(0, during)])
+    scenario.add_segment(segment, expected, hold=16)
+    scenario.wait_commit_idle(timeout=800, earliest=COMMIT_HOLD, latest=COMMIT_HOLD + 100)
     scenario.event(END, len(expected))
     return scenario
+
+
+def commit_after_release(scenario, configuration, windows=6):
+    segment = Segment(scenario.generator, scenario.subsystem.lanes, windows)
+    expected = segment_expected(segment.stimulus, [(0, configuration)])
+    scenario.add_segment(segment, expected, hold=16)
+    scenario.poll(STATUS, CORE_IN_RESET | COMMIT_BUSY, 0, 200)
+    scenario.write_configuration(configuration, edge=RELEASE_COMMIT - 12)
+    scenario.write(CTRL, 1, edge=RELEASE_COMMIT)
+    scenario.read(STATUS, COMMIT_BUSY, COMMIT_BUSY)
+    scenario.wait_commit_idle(timeout=1400, earliest=RELEASE_COMMIT + COMMIT_HOLD,
+                              latest=RELEASE_COMMIT + COMMIT_HOLD + 100)
+    return expected
 
 
 def reorder_release(scenario, index):
@@ -488,7 +539,7 @@ def resets_ahb_scenario(subsystem):
     release_at = len(scenario.events)
 
     points = 8
-    first_sweep_window = 10
+    first_sweep_window = 14
     final_window = first_sweep_window + 5 * points
     windows = final_window + 4
     segment = Segment(generator, lanes, windows, starts_at_zero=range(first_sweep_window, windows))
@@ -511,6 +562,53 @@ def resets_ahb_scenario(subsystem):
     scenario.read(BIST_FAIL0, 0)
     scenario.read(BIST_FAIL1, 0)
     scenario.write(NOISE_SCALE, 0x4040)
+
+    # hresetn falls just after the edge that takes a marked transfer, and transfers follow back to back. The
+    # transfer taken at that edge completes with its data phase, an error response with both its cycles, while
+    # none presented at a low edge is taken: each gets OKAY with read data 0 and has no effect.
+    trials = iter(range(slot_edge(9, 64), slot_edge(13, 0), 100))
+    scenario.write(NOISE_SCALE, 0x1234, edge=next(trials))
+    scenario.read(NOISE_SCALE, 0x1234, attributes=RESET_AFTER)
+    for _ in range(HRESET_LOW_EDGES):
+        scenario.read(NOISE_SCALE, 0)
+    scenario.event(AHB_RESET_RELEASE, AFTER, 0, HRESET_LOW_EDGES)
+    scenario.read(NOISE_SCALE, 0x4040)
+
+    # a write at the first low edge
+    scenario.write(NOISE_SCALE, 0x1234, edge=next(trials))
+    scenario.read(NOISE_SCALE, 0x1234, attributes=RESET_AFTER)
+    scenario.write(NOISE_SCALE, 0x5678)
+    for _ in range(HRESET_LOW_EDGES - 1):
+        scenario.read(NOISE_SCALE, 0)
+    scenario.event(AHB_RESET_RELEASE, AFTER, 0, HRESET_LOW_EDGES)
+    scenario.read(NOISE_SCALE, 0x4040)
+
+    # a commit and a BIST start at the first low edge, with register values that differ from the core's: the
+    # core keeps its configuration and no run starts
+    scenario.write_configuration(random_configuration(generator, lanes), edge=next(trials))
+    scenario.read(STATUS, 0, COMMIT_BUSY | BIST_BUSY, attributes=RESET_AFTER)
+    scenario.write(CTRL, 3)
+    for _ in range(HRESET_LOW_EDGES - 1):
+        scenario.read(STATUS, 0)
+    scenario.event(AHB_RESET_RELEASE, AFTER, 0, HRESET_LOW_EDGES)
+    scenario.read(STATUS, 0, STATUS_MASK)
+
+    # an error response begun at the last edge before the fall; the byte read behind it waits out the
+    # response's first cycle, so it meets the second low edge
+    scenario.read(NOISE_SCALE, 0, 0, edge=next(trials),
+                  attributes=RESET_AFTER | ERROR_RESPONSE | size_attribute(0))
+    scenario.read(NOISE_SCALE, 0, attributes=size_attribute(0))
+    for _ in range(HRESET_LOW_EDGES - 2):
+        scenario.read(NOISE_SCALE, 0)
+    scenario.event(AHB_RESET_RELEASE, AFTER, 0, HRESET_LOW_EDGES)
+
+    # a byte read at the first low edge
+    scenario.read(NOISE_SCALE, 0x4040, edge=next(trials), attributes=RESET_AFTER)
+    scenario.read(NOISE_SCALE, 0, attributes=size_attribute(0))
+    for _ in range(HRESET_LOW_EDGES - 1):
+        scenario.read(NOISE_SCALE, 0)
+    scenario.event(AHB_RESET_RELEASE, AFTER, 0, HRESET_LOW_EDGES)
+    scenario.read(NOISE_SCALE, 0x4040)
 
     # an AHB reset in each core cycle of a commit crossing, from the address phase of the commit write on. Every
     # window of the sweep begins with a block start on every lane, so that its LLRs depend on its own
