@@ -79,19 +79,15 @@ scheme = "synchroniser"
 from = ["u_bist_status.start_toggle", "u_config_sync.ack_toggle", "u_config_sync.commit_toggle", "u_mbist_ctrl.status_toggle"]
 reason = "each handshake between hclk and core_clk is one toggle bit into a two-flop synchroniser"
 
-# the one-flop sample is not a chain that the reset scheme accepts (it needs two stages), so it is listed
-# on its reason; the bench's AHB reset cases test its timing
+# synthesis merges the reset synchroniser's first stage with the register file's early sample, since both sample
+# hresetn on hclk, so one flop takes hresetn and feeds both the second stage and the early reset; the reset scheme
+# wants a first stage that feeds the next stage alone, so the crossing is listed on its reason, and the bench's AHB
+# reset cases test its timing
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_hreset_sync.g_early.assert_stage"]
-reason = "the register file enters reset at the second hclk edge at which hresetn is low, as the interface description says: one sample of hresetn, ANDed with the synchronised reset, resets it; the sample has the rest of the 2.5 ns hclk cycle to settle before the register file's flops read it, and on release the synchronised reset masks it"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_hreset_sync.u_sync.first_stage"]
-reason = "hresetn is asserted asynchronously and enters the hclk domain through its reset synchroniser"
+reason = "hresetn is asserted asynchronously and sampled by one hclk flop, which is both the first stage of the reset synchroniser and the register file's early sample; the register file enters reset one edge after it, as the interface description says, and the rest of the hclk domain after the second stage; the sample has the rest of the 2.5 ns hclk cycle to settle before any register reads it, and on release the second stage masks it"
 
 [[crossing]]
 scheme = "reset"
