@@ -8,14 +8,14 @@ holds six memories. The ports and registers of both are described in the Frombor
 function and timing behind them in the Frombork-SDM specification. Where the derivative differs, its figures are given
 beside those of ``frombork_sdm``.
 
-Each figure names the run that made it. Run 56 is the last ``make signoff`` from a clean checkout (commit e0022e5), and
-release 1.1 is run 26 (commit 9c9a7f2).
+Each figure names the run that made it. Runs 60 (``frombork_sdm``) and 61 (``frombork_sdm_16lane``) are the current
+layouts, made from synthesis at commit 524165c. Figures of earlier runs (20 and 26 for release 1.0 and 1.1, 30, 31, 44,
+55 and 57 for the derivative) describe the layouts before the current M6 bands and spine, and are named as such: the
+hand-off views, pin positions, insertion delays, power split and IR split have not been made again from runs 60 and 61.
 
-The derivative is signed off at its partition and not at its top. Its partition gave SIGNOFF PASS in a clean ``make
-signoff CONFIG=16lane`` at commit e0022e5 (run 55). Its top, routed and taken through its ECO and repair round in
-run 57 on run 55's partition views, passed every check of the sign-off command that had ended but ``routing``, which
-fails on three M6 shorts at the partitions' side edges. Figures of the derivative in these notes come from runs 30,
-31, 44, 55 and 57, each named; the top's hand-off views and insertion delays are not made yet.
+``sdm_partition`` and ``sdm_partition_2lane`` give SIGNOFF PASS in runs 60 and 61. The sign-off of ``frombork_sdm`` on run 60's
+layout (commit d045f59) was still running when these notes were written, with every check that had ended passing.
+``frombork_sdm_16lane`` is not signed off: in run 61 two of its top-level nets end over the slew limit.
 
 Views
 -----
@@ -118,14 +118,14 @@ south LLRs of lanes 1, 3, 5 and 7                                           148.
 
 The even lanes are served by the west column and the odd lanes by the east column, so each half of an edge faces the
 partitions that use it. The position and layer of every pin are in ``frombork_sdm_pin_order.txt``, written by
-``flow/pin_order.tcl``; both levels' pin orders from run 20 are kept in ``doc/handoff/``, with the 2-lane
-partition's from run 55.
+``flow/pin_order.tcl``; the pin orders of every level from runs 60 and 61 are kept in ``doc/handoff/`` (the 8-lane
+top's is unchanged since run 20).
 
 The derivative has the same pin depth and the same order, with 707 signal pins on the north edge and 1,120 on the
 south edge, 914 of them on M5 and 913 on M7. Partition ``p`` serves lanes ``2p`` and ``2p + 1``, so the west column
 serves lanes 0, 1, 4, 5, 8, 9, 12 and 13 and the east column the other eight. The positions below are those of run
-31's top after its clock tree, as ``flow/top_pins.tcl`` placed them. Its pin order file is written with the top's
-hand-off views.
+31's top after its clock tree, as ``flow/top_pins.tcl`` placed them; ``frombork_sdm_16lane_pin_order.txt`` gives those
+of run 61's routed top, which is not signed off.
 
 ===== ===================================================================== ===================
 edge  pins of ``frombork_sdm_16lane``, west to east                         x (um)
@@ -156,17 +156,16 @@ tracks: 6 bands of 85 tracks (510 of 1,519) in ``sdm_partition`` and 8 bands of 
 M6 and blocks the rest of M6 and every other layer. A chip bus in a band must stay on M6 across the whole macro, since
 M5 below the bands and M7 above them are blocked.
 
-The tables give the band bottoms of the top's abstract from the routed top of run 20 and of the M6 obstructions of run
-31's floorplan. Their bands are one track shorter than those of the current floorplan, each of which keeps that bottom
-or starts one track lower, and the next layout run of each top gives the current heights.
+The tables give the band bottoms of each top's M6 obstructions, which its abstract leaves open, from the tops of run
+60 (each band 5.44 um high) and run 61 (5.12 um).
 
 ====== =========================================================================================================
-row    band bottoms in ``frombork_sdm`` (run 20), y in um from the macro's origin
+row    band bottoms in ``frombork_sdm`` (run 60), y in um from the macro's origin
 ====== =========================================================================================================
-0      335.920, 352.112, 368.304, 384.496, 400.688, 416.880
-1      232.240, 248.432, 264.624, 280.816, 297.008, 313.200
-2      128.560, 144.752, 160.944, 177.136, 193.328, 209.520
-3      24.880, 41.072, 57.264, 73.456, 89.648, 105.840
+0      335.856, 352.048, 368.240, 384.432, 400.688, 416.880
+1      232.176, 248.368, 264.560, 280.752, 297.008, 313.200
+2      128.496, 144.688, 160.880, 177.072, 193.328, 209.520
+3      24.816, 41.008, 57.200, 73.392, 89.648, 105.840
 ====== =========================================================================================================
 
 ``flow/check_bands.py`` found all 24 bands free of metal in the top's streams of runs 20 and 56.
@@ -176,12 +175,12 @@ top's abstract leaves open. ``flow/check_bands.py`` found the partition's eight 
 streams of runs 30 and 55, and all 32 free in the top's stream of run 57.
 
 ====== ===========================================================================================================
-row    band bottoms in ``frombork_sdm_16lane`` (run 31), y in um from the macro's origin
+row    band bottoms in ``frombork_sdm_16lane`` (run 61), y in um from the macro's origin
 ====== ===========================================================================================================
-0      413.296, 428.464, 443.696, 458.864, 474.032, 489.264, 504.432, 519.600
-1      283.696, 298.864, 314.096, 329.264, 344.432, 359.664, 374.832, 390.000
-2      154.096, 169.264, 184.496, 199.664, 214.832, 230.064, 245.232, 260.400
-3      24.496, 39.664, 54.896, 70.064, 85.232, 100.464, 115.632, 130.800
+0      413.296, 428.464, 443.632, 458.864, 474.032, 489.200, 504.368, 519.600
+1      283.696, 298.864, 314.032, 329.264, 344.432, 359.600, 374.768, 390.000
+2      154.096, 169.264, 184.432, 199.664, 214.832, 230.000, 245.168, 260.400
+3      24.496, 39.664, 54.832, 70.064, 85.232, 100.400, 115.568, 130.800
 ====== ===========================================================================================================
 
 Supplies
@@ -509,15 +508,15 @@ insertion delays at the clock tree of run 31 rest on placement parasitics.
 Open items
 ----------
 
-* ``frombork_sdm`` is signed off (release 1.1, run 26); its hold at FF passes by 3.8 ps.
-* ``frombork_sdm`` signs off again with the current scripts in a clean ``make signoff`` at commit e0022e5 (run 56).
-* ``frombork_sdm_16lane`` is not signed off: ``routing`` failed on three M6 shorts where nets climb to M7 just inside
-  a partition's side edge (run 57). The top's ECO now keeps M7 out of 0.3 um inside each side edge as well, and the
-  next layout run of the top shows whether that mends them. Its hand-off views and insertion delays at the top follow
-  from a top that signs off, and its power and IR figures here may move with that layout.
-* ``sdm_partition_2lane`` is signed off (run 55): setup +10.2 ps at SS, hold +2.7 ps at FF, the memory paths in
-  functional mode at least 531.0 ps (an estimate on the typical-only views). Its hand-off views were made from run
-  55's partition, and its pin order is in ``doc/handoff/``.
+* ``frombork_sdm`` was released signed off at run 26 (release 1.1); its sign-off on run 60's layout was still running when these notes
+  were written.
+* ``frombork_sdm_16lane`` is not signed off: in run 61 two top-level nets end over the slew limit of 0.32 ns at SS
+  (0.333 and 0.323 ns) after the top's last repair round; its routing is clean, with the ECO's M7 strips reaching
+  0.3 um inside each partition's side edges. Its hand-off views and insertion delays at the top follow from a top
+  that signs off.
+* ``sdm_partition_2lane`` is signed off (run 61): setup +1.2 ps at SS, hold +2.5 ps at FF, the memory paths in
+  functional mode at least 568.6 ps (an estimate on the typical-only views). Its pin order in ``doc/handoff/`` comes
+  from run 61; its hand-off views come from run 55's partition and were not made again.
 * Capture at speed has no timing mode.
 * The memories have no layout in the stream and only a typical timing view.
 * Placement other than ``R0`` has not been checked.

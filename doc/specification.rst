@@ -716,9 +716,8 @@ of the banks and their collars, pins east. The 121.5 um height holds 1,898 M6 tr
 each with a band of 80 tracks (5.12 um) in its middle, 640 of the 1,898 tracks.
 
 Each lane adds 102 pins (its symbols, LLRs, lane enable and metric memory's fail bit) to the 102 that the lanes share,
-306 in all. All of them are on the east edge, in the order given in 'Partition'. In run 28's floorplan they had 906
-places on the M4 and M6 tracks outside the bands (204 on 722 at one lane). The bands of the current floorplan are one
-track taller, which can leave fewer M6 places, and the next layout run of each partition gives the count.
+306 in all. All of them are on the east edge, in the order given in 'Partition', on 904 places of the M4 and M6 tracks
+outside the bands (204 on 719 at one lane; runs 61 and 60).
 
 Placed at SS with placement parasitics and ideal clocks, the partition has a worst setup slack of +2.6 ps (run 28), on a
 path inside lane 1's forward branch metric. The configuration registers are shared by both lanes. Their worst paths into

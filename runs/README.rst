@@ -8,12 +8,13 @@ to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, ru
 ``make signoff``, was stopped by a machine restart and left no result), runs 34 to 39, the derivative's partition
 with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``,
 runs 40 to 51, the 2-lane rtl names, the top's ECO on placement estimates and the repair round after it, share ``r18``,
-and runs 52 to 59, clean builds of both configurations, the 16-lane top's ECO with its repair round and two CI runs,
-share ``r19``.
+runs 52 to 59, clean builds of both configurations, the 16-lane top's ECO with its repair round and two CI runs,
+share ``r19``, and runs 60 to 62, the layouts of both configurations after the spine's mends and the tests of those
+mends, share ``r20``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
-own extraction. ``signoff.csv`` holds the figures written by the sign-off command with ``--record``: both 8-lane
-levels' of run 56 (the partition's equal to run 26's), and the 2-lane partition's of runs 52 and 55 (equal).
+own extraction. ``signoff.csv`` holds the figures written by the sign-off command with ``--record``: both partitions'
+of runs 60 and 61, and the 8-lane top's of run 56.
 
 **Release 1.0** is run 20 (commit ca67d85) and **release 1.1** is run 26 (commit 9c9a7f2): in each, ``make signoff``
 passed at both levels from a clean checkout, and ``signoff run --release`` passed at each level on its build.
@@ -160,4 +161,14 @@ run what                         stage reached        WNS           TNS       ho
     97fde1c                                                                                      beside run 57
 59  CI from a clean clone at     test command         --            --        --    --       --  674 s, empty HOME
     94e70ef
+60  8 lanes from synthesis at    partition PASS; top  +24.8 /       0 / 0     +3.6  0        0   flat timing and simulations pass;
+    679bb0e, signed at 524165c   sign-off running     +213.7                  /                  12,427 top cells
+    and d045f59                                                               +11.1
+61  16 lanes from synthesis at   partition PASS; top  +1.2 /        0 / 0     +2.5  0        0   top: 2 slew pins over 0.32 ns;
+    679bb0e, signed at 524165c   FAIL (electrical)    +122.5                  /                  23,404 top cells
+                                                                              +5.4
+62  bench before and after the   tests                --            --        --    --       --  config and resets_ahb fail on
+    mends; target checks on bad                                                                  b9e75ab and pass on 679bb0e; the
+    inputs                                                                                       target check fails on three bad
+                                                                                                 inputs
 === ============================ ==================== ============= ========= ===== ======== === ==================================

@@ -21,31 +21,31 @@ sdm_partition,bench_lanes,8
 sdm_partition,bench_latency_cycles,534
 sdm_partition,bench_llrs_per_cycle,96
 sdm_partition,bench_mbist_cycles,1307
-sdm_partition,cell_area_um2,4905.91
+sdm_partition,cell_area_um2,4889.18
 sdm_partition,core_area_um2,11783.4
 sdm_partition,die_area_um2,12261.2
 sdm_partition,excepted_endpoints,14
 sdm_partition,exceptions,9
-sdm_partition,hold_slack_ns,0.004786
+sdm_partition,hold_slack_ns,0.003638
 sdm_partition,period_ns,1.25
-sdm_partition,power_mw,42.3991
-sdm_partition,setup_slack_ns,0.024636
+sdm_partition,power_mw,42.3943
+sdm_partition,setup_slack_ns,0.02484
 sdm_partition,synth_cells,31055
 sdm_partition,timed_endpoints,25343
-sdm_partition,wire_length_um,172882
+sdm_partition,wire_length_um,172730
 sdm_partition_2lane,bench_lanes,16
 sdm_partition_2lane,bench_latency_cycles,534
 sdm_partition_2lane,bench_llrs_per_cycle,192
 sdm_partition_2lane,bench_mbist_cycles,1307
-sdm_partition_2lane,cell_area_um2,8374.66
+sdm_partition_2lane,cell_area_um2,8411.89
 sdm_partition_2lane,core_area_um2,18508.2
 sdm_partition_2lane,die_area_um2,19105.6
 sdm_partition_2lane,excepted_endpoints,14
 sdm_partition_2lane,exceptions,9
-sdm_partition_2lane,hold_slack_ns,0.002665
+sdm_partition_2lane,hold_slack_ns,0.002472
 sdm_partition_2lane,period_ns,1.25
-sdm_partition_2lane,power_mw,60.6747
-sdm_partition_2lane,setup_slack_ns,0.010155
+sdm_partition_2lane,power_mw,60.6363
+sdm_partition_2lane,setup_slack_ns,0.001231
 sdm_partition_2lane,synth_cells,55027
 sdm_partition_2lane,timed_endpoints,39365
-sdm_partition_2lane,wire_length_um,321085
+sdm_partition_2lane,wire_length_um,329988
