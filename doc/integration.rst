@@ -13,8 +13,8 @@ layouts, made from synthesis at commit 524165c. Figures of earlier runs (20 and 
 55 and 57 for the derivative) describe the layouts before the current M6 bands and spine, and are named as such: the
 hand-off views, pin positions, insertion delays, power split and IR split have not been made again from runs 60 and 61.
 
-``sdm_partition`` and ``sdm_partition_2lane`` give SIGNOFF PASS in runs 60 and 61. The sign-off of ``frombork_sdm`` on run 60's
-layout (commit d045f59) was still running when these notes were written, with every check that had ended passing.
+``sdm_partition`` and ``sdm_partition_2lane`` give SIGNOFF PASS in runs 60 and 61. ``frombork_sdm`` gives SIGNOFF PASS on run 60's layout
+(commit d045f59), with flat timing, the flat simulations and the IR split (1.90% for both levels, VDD) passing.
 ``frombork_sdm_16lane`` is not signed off: in run 61 two of its top-level nets end over the slew limit.
 
 Views
@@ -508,8 +508,8 @@ insertion delays at the clock tree of run 31 rest on placement parasitics.
 Open items
 ----------
 
-* ``frombork_sdm`` was released signed off at run 26 (release 1.1); its sign-off on run 60's layout was still running when these notes
-  were written.
+* ``frombork_sdm`` was released signed off at run 26 (release 1.1), and signs off again on run 60's layout at commit d045f59
+  (setup +214.6 ps at SS, hold +9.8 ps at FF).
 * ``frombork_sdm_16lane`` is not signed off: in run 61 two top-level nets end over the slew limit of 0.32 ns at SS
   (0.333 and 0.323 ns) after the top's last repair round; its routing is clean, with the ECO's M7 strips reaching
   0.3 um inside each partition's side edges. Its hand-off views and insertion delays at the top follow from a top

@@ -14,7 +14,7 @@ mends, share ``r20``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures written by the sign-off command with ``--record``: both partitions'
-of runs 60 and 61, and the 8-lane top's of run 56.
+of runs 60 and 61, and the 8-lane top's of run 60.
 
 **Release 1.0** is run 20 (commit ca67d85) and **release 1.1** is run 26 (commit 9c9a7f2): in each, ``make signoff``
 passed at both levels from a clean checkout, and ``signoff run --release`` passed at each level on its build.
@@ -161,9 +161,9 @@ run what                         stage reached        WNS           TNS       ho
     97fde1c                                                                                      beside run 57
 59  CI from a clean clone at     test command         --            --        --    --       --  674 s, empty HOME
     94e70ef
-60  8 lanes from synthesis at    partition PASS; top  +24.8 /       0 / 0     +3.6  0        0   flat timing and simulations pass;
-    679bb0e, signed at 524165c   sign-off running     +213.7                  /                  12,427 top cells
-    and d045f59                                                               +11.1
+60  8 lanes from synthesis at    both SIGNOFF PASS;   +24.8 /       0 / 0     +3.6  0        0   flat timing and simulations, IR
+    679bb0e, signed at 524165c   flat group and IR    +214.6                  /                  split pass; 12,427 top cells
+    and d045f59                  split pass                                   +9.8
 61  16 lanes from synthesis at   partition PASS; top  +1.2 /        0 / 0     +2.5  0        0   top: 2 slew pins over 0.32 ns;
     679bb0e, signed at 524165c   FAIL (electrical)    +122.5                  /                  23,404 top cells
                                                                               +5.4

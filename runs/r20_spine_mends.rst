@@ -43,9 +43,23 @@ that flop with the register file's early sample into one flop, ``u_hreset_sync.g
 the second stage and the register file's reset. Commit d045f59 lists that flop on its reason and changes no layout;
 ``signoff run --only crossings`` then passed 10 of 10 on the same build, and the top's group was started again at 19:33.
 
-The top's sign-off on that build was still running when this record was written; every check that had ended had
-passed, ``crossings``, ``slack``, ``electrical``, ``routing``, ``lvs``, ``ir`` and ``mutants`` among them, with ``drc`` and
-``faults`` to come.
+The top's group ended at 20:33 with SIGNOFF PASS, 30 passed (``frozen``, ``antenna``, ``rebuilt`` and ``record`` N/A):
+setup +214.6 ps at SS, hold +9.8 ps at FF, IR drop 0.52%, 348.7 mW, clock slew 20.1 ps, mutants 96.7% / 90.0%,
+``drc`` in 2,930 s, ``faults`` 4 of 4. Its own checks passed, and the verdict step's IR split passed (VDD 1.38% +
+0.52% = 1.90%, VSS 1.81%, against 3%). Every group of ``flow/signoff.sh`` passed:
+
+====================== ========
+group                  verdict
+====================== ========
+sdm_partition          PASS
+frombork_sdm           PASS
+flat timing            PASS
+flat simulations       PASS
+IR split               PASS
+====================== ========
+
+Release 1.1's configuration is signed off again at commit d045f59: the partition's sign-off ran at 524165c and the top's
+at d045f59, which differ only in the top's crossing entry. ``signoff run --release`` was not run.
 
 Run 61: the 16-lane configuration
 ---------------------------------

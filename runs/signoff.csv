@@ -3,20 +3,20 @@ frombork_sdm,bench_lanes,8
 frombork_sdm,bench_latency_cycles,534
 frombork_sdm,bench_llrs_per_cycle,96
 frombork_sdm,bench_mbist_cycles,1307
-frombork_sdm,cell_area_um2,2120.33
+frombork_sdm,cell_area_um2,2100.16
 frombork_sdm,core_area_um2,129694
 frombork_sdm,die_area_um2,132891
-frombork_sdm,excepted_endpoints,884
+frombork_sdm,excepted_endpoints,956
 frombork_sdm,exceptions,15
-frombork_sdm,hold_slack_ns,0.004698
+frombork_sdm,hold_slack_ns,0.009843
 frombork_sdm,llrs_per_lane_cycle,12
 frombork_sdm,max_delays_ns,11.25
 frombork_sdm,period_ns,1.25
-frombork_sdm,power_mw,348.741
-frombork_sdm,setup_slack_ns,0.172101
-frombork_sdm,synth_cells,7968
-frombork_sdm,timed_endpoints,26538
-frombork_sdm,wire_length_um,375980
+frombork_sdm,power_mw,348.651
+frombork_sdm,setup_slack_ns,0.214623
+frombork_sdm,synth_cells,7953
+frombork_sdm,timed_endpoints,26544
+frombork_sdm,wire_length_um,379451
 sdm_partition,bench_lanes,8
 sdm_partition,bench_latency_cycles,534
 sdm_partition,bench_llrs_per_cycle,96
