@@ -93,8 +93,14 @@ pending row for run 57's shorts, which nothing failed under any more), and faile
   10 of 10 on this build.
 
 Its flat group, started beside it, was stopped by process id at 19:28 to leave memory for run 60's top, and run again
-from 19:43 (one flat timing session at a time): func read setup +4.9 ps at SS and hold +3.1 ps at FF. The rest of the
-flat group, the top's own checks and ``faults`` were still running when this record was written.
+from 19:43 (one flat timing session at a time): func read setup +4.9 ps at SS and hold +3.1 ps at FF. The flat
+simulations passed. Of the nine flat timing sessions, func at SS, FF and TT and mbist at SS had passed at 20:44, and
+the other five had not run when the session ended, so flat timing of this top is not complete.
+
+The top's sign-off ended at 20:39 with SIGNOFF FAIL, 27 passed, failed ``crossings``, ``routing`` (the stale row) and
+``electrical``: setup +122.1 ps at SS, hold +5.7 ps at FF, 505.1 mW, ``faults`` 4 of 4. Its own checks passed (targets
+with 640 of 1,899 tracks in bands over each partition on the top's grid, 64 chains and 56,753 scan flops with the
+longest 897, SLVT 0.8% of 526,212 cells, all 32 bands clear), and the IR split passed (VDD 1.42% + 0.71% = 2.13%).
 
 Run 62: the new tests and checks on bad inputs
 ----------------------------------------------

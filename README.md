@@ -30,7 +30,7 @@ synthesis:
 | `sdm_partition` | SIGNOFF PASS (29 passed): setup +24.8 ps at SS, hold +3.6 ps at FF; own checks and views probe pass | 60 |
 | `frombork_sdm` | SIGNOFF PASS (30 passed) at commit d045f59: setup +214.6 ps at SS, hold +9.8 ps at FF; own checks and the IR split pass | 60 |
 | `sdm_partition_2lane` | SIGNOFF PASS (28 passed): setup +1.2 ps at SS, hold +2.5 ps at FF; own checks pass | 61 |
-| `frombork_sdm_16lane` | not signed off: `electrical` fails on two slew pins (0.333 and 0.323 ns at SS against 0.32); `routing`, `drc`, `lvs`, `slack` pass; `crossings` failed on the earlier entry for `hresetn` and passes alone at d045f59 | 61 |
+| `frombork_sdm_16lane` | not signed off (27 passed): `electrical` fails on two slew pins (0.333 and 0.323 ns at SS against 0.32); `routing` is clean but for the stale pending row, since removed; `crossings` failed on the earlier entry for `hresetn` and passes alone at d045f59; setup +122.1 ps, hold +5.7 ps; own checks, flat simulations and IR split pass | 61 |
 
 Flat timing passes in every mode and corner at 8 lanes (run 60). `runs/r20_spine_mends.rst` gives runs 60 to 62. Release 1.1 (run 26, commit 9c9a7f2) and release 1.0 (run 20,
 commit ca67d85) are the released builds; `signoff run --release` has not run on runs 60 and 61.
@@ -46,24 +46,24 @@ figure not measured on the current layout.
 | LLRs per lane and cycle | at least 12 | 12 (96 a cycle) | 60 | 12 (192 a cycle) | 61 |
 | lanes | 8 to 16 (16 for the derivative) | 8 | 60 | 16 | 61 |
 | latency, symbol in to its LLRs out | at most 560 cycles | 534 | 60 | 534 | 61 |
-| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 on RTL; the flat simulation passes | 60 | 1,307 on RTL; the flat simulations were still running at this commit | 61 |
+| memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 on RTL; the flat simulation passes | 60 | 1,307 on RTL; the flat simulation passes | 61 |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 60 | partition 90.0% / 80.0%, top: `mutants` passes | 61 |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 60, 62 | 100% / 100% at both levels | 61, 62 |
 | setup and hold, partition, every mode and corner | no negative slack | setup +24.8 ps (SS), hold +3.6 ps (FF), SIGNOFF PASS | 60 | setup +1.2 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS | 61 |
-| setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 60 | sign-off's `slack` passes in every mode and corner (the top is not signed off) | 61 |
-| flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 60 | func: setup +4.9 ps (SS), hold +3.1 ps (FF); mbist and shift were still running at this commit | 61 |
-| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 60 | 1.42% / `ir` passes at the top | 61 |
+| setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 60 | setup +122.1 ps (SS), hold +5.7 ps (FF); the top is not signed off | 61 |
+| flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 60 | func: setup +4.9 ps (SS), hold +3.1 ps (FF); mbist at SS passed; the other four sessions had not run when the session ended | 61 |
+| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 60 | 1.42% / 0.71% / 2.13% (VDD; the top not signed off) | 61 |
 | DRC, LVS, routing | clean | 0 at both levels | 60 | clean at both levels: `drc`, `lvs` and `routing` pass | 61 |
 | slew, capacitance, fanout | within the kit's limits | passed at both levels | 60 | partition passes; top: two pins over the slew limit (0.333 and 0.323 ns at SS) | 61 |
 | clock slew at TT | at most 60 ps | partition 16.7 ps, top 20.1 ps | 60 | partition 19.1 ps; the top's `clocks` passes | 61 |
 | SRAM paths in func, partition | at least 63 ps | 372.7 ps (estimate: typical-only SRAM views) | 60 | 568.6 ps (estimate) | 61 |
 | partition outline | 52%, 1.3 to 1 (8 lanes: at most 12,300 um2) | 126.144 x 97.2 um = 12,261 um2, 51.9% at the floorplan | 60 | 157.248 x 121.5 um = 19,106 um2, 52.0% at the floorplan, 1.30 | 61 |
 | channels between the top's rows | at most 10 um | 6.48 um | 60 | 8.10 um | 61 |
-| SLVT share | at most 35% | 0.7% of the subsystem's cells (2,218 SLVT) | 60 | the top's own checks run after its sign-off, which was still running at this commit | 61 |
-| scan | 64 pairs, 1,200 flops a chain | 35,721 flops, the longest chain 573 | 60 | partition 6,278 flops on 7 chains; the top's check was still to run at this commit | 61 |
-| M6 bands kept free | at least one third of the M6 tracks over every partition | 510 of 1,519 tracks (6 bands of 85); all 24 bands clear at the top | 60 | 640 of 1,898 tracks (8 bands of 80); all 8 clear in the partition | 61 |
+| SLVT share | at most 35% | 0.7% of the subsystem's cells (2,218 SLVT) | 60 | 0.8% of the subsystem's cells (4,203 SLVT) | 61 |
+| scan | 64 pairs, 1,200 flops a chain | 35,721 flops, the longest chain 573 | 60 | 56,753 flops, the longest chain 897; partition 6,278 flops on 7 chains | 61 |
+| M6 bands kept free | at least one third of the M6 tracks over every partition | 510 of 1,519 tracks (6 bands of 85); all 24 bands clear at the top | 60 | 640 of 1,898 tracks (8 bands of 80); all 32 bands clear at the top | 61 |
 | cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 35,978 placed, top 12,427 | 60 | partition 63,015 placed, top 23,404 | 61 |
-| power at the workload (sign-off's figure, SS) | -- | partition 42.4 mW, top 348.7 mW | 60 | partition 60.6 mW, top: `power` passes | 61 |
+| power at the workload (sign-off's figure, SS) | -- | partition 42.4 mW, top 348.7 mW | 60 | partition 60.6 mW, top 505.1 mW (not signed off) | 61 |
 | test command from a clean clone | aim 20 minutes | 11 minutes for both configurations together at commit 94e70ef (empty HOME); not timed since | 59 | (same run) | 59 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
