@@ -9,8 +9,8 @@ to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, ru
 with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``,
 runs 40 to 51, the 2-lane rtl names, the top's ECO on placement estimates and the repair round after it, share ``r18``,
 runs 52 to 59, clean builds of both configurations, the 16-lane top's ECO with its repair round and two CI runs,
-share ``r19``, and runs 60 to 62, the layouts of both configurations after the spine's mends and the tests of those
-mends, share ``r20``.
+share ``r19``, and runs 60 to 63, the layouts of both configurations after the spine's mends, the tests of those
+mends and a CI run, share ``r20``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures written by the sign-off command with ``--record``: both partitions'
@@ -171,4 +171,6 @@ run what                         stage reached        WNS           TNS       ho
     mends; target checks on bad                                                                  b9e75ab and pass on 679bb0e; the
     inputs                                                                                       target check fails on three bad
                                                                                                  inputs
+63  CI from a clean clone at     test command         --            --        --    --       --  795 s, empty HOME
+    1686f78
 === ============================ ==================== ============= ========= ===== ======== === ==================================

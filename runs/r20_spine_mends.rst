@@ -1,5 +1,5 @@
-Runs 60 to 62: the spine's two mends, the M6 bands by tracks, and the layouts of both configurations
-====================================================================================================
+Runs 60 to 63: the spine's two mends, the M6 bands by tracks, the layouts of both configurations, and CI
+========================================================================================================
 
 Commit 679bb0e changed the spine's RTL (the reload after a core reset is acknowledged once loaded; the register file
 enters reset at the second ``hclk`` edge at which ``hresetn`` is low and takes no transfer from then on), sized each
@@ -94,8 +94,9 @@ pending row for run 57's shorts, which nothing failed under any more), and faile
 
 Its flat group, started beside it, was stopped by process id at 19:28 to leave memory for run 60's top, and run again
 from 19:43 (one flat timing session at a time): func read setup +4.9 ps at SS and hold +3.1 ps at FF. The flat
-simulations passed. Of the nine flat timing sessions, func at SS, FF and TT and mbist at SS had passed at 20:44, and
-the other five had not run when the session ended, so flat timing of this top is not complete.
+simulations passed. Of the nine flat timing sessions, func at SS, FF and TT and mbist at SS and FF passed
+(mbist reads as func); the group was then stopped by process id at 20:44 to leave the machine to run 63, and mbist at
+TT and the three shift sessions did not run, so flat timing of this top is not complete.
 
 The top's sign-off ended at 20:39 with SIGNOFF FAIL, 27 passed, failed ``crossings``, ``routing`` (the stale row) and
 ``electrical``: setup +122.1 ps at SS, hold +5.7 ps at FF, 505.1 mW, ``faults`` 4 of 4. Its own checks passed (targets
@@ -144,3 +145,12 @@ each in a scratch copy of the flow, and failed each time:
 * a ``set_routing_layers`` line in ``flow/route.tcl`` (``flow/route.tcl line 7 sets routing layers of its own``).
 
 On the unchanged database it printed ``m6 bands over sdm_partition_2lane: 640 of 1898 tracks`` and passed.
+
+Run 63: CI from a clean clone at commit 1686f78
+-----------------------------------------------
+
+``.ci/run`` in a fresh clone with an empty HOME (``env -i PATH HOME FLOW_HOME PYTHON_EXE``), its build folder inside the
+clone, on an otherwise idle machine from 20:45: exit 0 after 795 s. Every step of ``make test`` passed at both
+configurations: the model's self-tests and the vector and scenario checks, ``lock``, ``design``, ``bench``, ``coverage``
+and ``mutants`` at all four levels, each partition through global placement with its target check, the early sign-off
+of every level, and the four-state runs.

@@ -32,7 +32,7 @@ synthesis:
 | `sdm_partition_2lane` | SIGNOFF PASS (28 passed): setup +1.2 ps at SS, hold +2.5 ps at FF; own checks pass | 61 |
 | `frombork_sdm_16lane` | not signed off (27 passed): `electrical` fails on two slew pins (0.333 and 0.323 ns at SS against 0.32); `routing` is clean but for the stale pending row, since removed; `crossings` failed on the earlier entry for `hresetn` and passes alone at d045f59; setup +122.1 ps, hold +5.7 ps; own checks, flat simulations and IR split pass | 61 |
 
-Flat timing passes in every mode and corner at 8 lanes (run 60). `runs/r20_spine_mends.rst` gives runs 60 to 62. Release 1.1 (run 26, commit 9c9a7f2) and release 1.0 (run 20,
+Flat timing passes in every mode and corner at 8 lanes (run 60). `runs/r20_spine_mends.rst` gives runs 60 to 63. Release 1.1 (run 26, commit 9c9a7f2) and release 1.0 (run 20,
 commit ca67d85) are the released builds; `signoff run --release` has not run on runs 60 and 61.
 
 ## Targets and results
@@ -51,7 +51,7 @@ figure not measured on the current layout.
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 60, 62 | 100% / 100% at both levels | 61, 62 |
 | setup and hold, partition, every mode and corner | no negative slack | setup +24.8 ps (SS), hold +3.6 ps (FF), SIGNOFF PASS | 60 | setup +1.2 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS | 61 |
 | setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 60 | setup +122.1 ps (SS), hold +5.7 ps (FF); the top is not signed off | 61 |
-| flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 60 | func: setup +4.9 ps (SS), hold +3.1 ps (FF); mbist at SS passed; the other four sessions had not run when the session ended | 61 |
+| flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 60 | func: setup +4.9 ps (SS), hold +3.1 ps (FF); mbist at SS and FF passed; the other four sessions were not run (the group was stopped to free the machine for CI) | 61 |
 | static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 60 | 1.42% / 0.71% / 2.13% (VDD; the top not signed off) | 61 |
 | DRC, LVS, routing | clean | 0 at both levels | 60 | clean at both levels: `drc`, `lvs` and `routing` pass | 61 |
 | slew, capacitance, fanout | within the kit's limits | passed at both levels | 60 | partition passes; top: two pins over the slew limit (0.333 and 0.323 ns at SS) | 61 |
@@ -64,7 +64,7 @@ figure not measured on the current layout.
 | M6 bands kept free | at least one third of the M6 tracks over every partition | 510 of 1,519 tracks (6 bands of 85); all 24 bands clear at the top | 60 | 640 of 1,898 tracks (8 bands of 80); all 32 bands clear at the top | 61 |
 | cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 35,978 placed, top 12,427 | 60 | partition 63,015 placed, top 23,404 | 61 |
 | power at the workload (sign-off's figure, SS) | -- | partition 42.4 mW, top 348.7 mW | 60 | partition 60.6 mW, top 505.1 mW (not signed off) | 61 |
-| test command from a clean clone | aim 20 minutes | 11 minutes for both configurations together at commit 94e70ef (empty HOME); not timed since | 59 | (same run) | 59 |
+| test command from a clean clone | aim 20 minutes | 13 minutes for both configurations together at commit 1686f78 (empty HOME) | 63 | (same run) | 63 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
 specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds the figures that the sign-off
