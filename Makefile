@@ -42,7 +42,7 @@ LIB_COPIES := $(patsubst %.gz,build/lib/%,$(notdir $(wildcard $(PLATFORM_DIR)/li
         partition-synth partition-scan partition-floorplan partition-macros partition-pins partition-pdn \
         partition-global-place partition-report partition-views \
         partition-stitch partition-cts partition-grt partition-route partition-gds \
-        partition-eco partition-extract top-eco top-eco-fix top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report \
+        partition-eco partition-extract top-eco top-eco-fix top-eco-final top-synth top-scan top-floorplan top-macros top-pins top-pdn top-global-place top-report \
         top-stitch top-cts top-grt top-route top-extract top-gds
 
 all: partition-place top-place
@@ -226,9 +226,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call sums,flow/route.tcl) $(call sums
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call sums,flow/eco.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
 	$(call openroad_stage,$(TOP),eco)
 
-# the top's last slew and hold misses, repaired on the ECO's own extraction
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call sums,flow/eco_fix.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
-	$(call openroad_stage,$(TOP),eco_fix)
+# the top's last slew and hold misses, repaired in two rounds, each on the previous stage's own
+# extraction
+$(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/eco.odb $(call sums,flow/eco_fix.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	@mkdir -p $(@D)
+	ECO_FROM=eco ECO_TO=eco_fix $(call openroad_stage_command,$(TOP),eco_fix,eco_fix)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco_fix.odb $(call sums,flow/eco_fix.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+	@mkdir -p $(@D)
+	ECO_FROM=eco_fix ECO_TO=final $(call openroad_stage_command,$(TOP),eco_fix,eco_final)
 
 $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(call sums,flow/extract.tcl)
 	$(call openroad_stage,$(TOP),extract)
@@ -254,7 +260,8 @@ top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
-top-eco-fix: $(TOP_DIR)/final.odb
+top-eco-fix: $(TOP_DIR)/eco_fix.odb
+top-eco-final: $(TOP_DIR)/final.odb
 top-extract: $(TOP_DIR)/final.spef
 top-gds: $(TOP_DIR)/final.gds
 

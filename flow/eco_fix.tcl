@@ -1,14 +1,28 @@
 source flow/common.tcl
 
-# the last slew and hold misses after the ECO, repaired on the routed database
+# the last slew and hold misses after the ECO, repaired on the routed database in two rounds
 # the ECO repairs on the routing stage's parasitics and then routes every signal net again from
 # its guides, after which the 8-lane top had two pins over the slew limit (354 and 324 ps at SS)
-# that its routed database had not had (run 48). This round repairs on the ECO's own extraction,
-# which read those pins as sign-off did to within 0.1 ps, and routes only the nets whose pins
-# changed or moved, so every other wire stays as the ECO left it. A top with nothing to repair is
-# written as the ECO left it. The partitions end at the ECO.
+# that its routed database had not had (run 48). A round repairs on the previous stage's own
+# extraction, which read those pins as sign-off did to within 0.1 ps, and routes only the nets
+# whose pins changed or moved, so every other wire stays as the previous stage left it.
+# The first round (ECO_FROM=eco, ECO_TO=eco_fix) repairs after the ECO. Its new nets are repaired
+# on the placement estimate, which reads a long net on m2 and m3 far below its routed value: on
+# the 16-lane top, net3524 (a BUFx16f driving 148 um down the spine on m3) read 161 ps there and
+# 333 ps on the round's extraction, one of the two pins over the limit that the round left (run 61).
+# The second round (ECO_FROM=eco_fix, ECO_TO=final) repairs those on the first round's extraction.
+# A round with nothing to repair writes the database as the previous stage left it. The partitions
+# end at the ECO.
 
-read_stage eco {SS FF}
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+if {[list $eco_from $eco_to] ni {{eco eco_fix} {eco_fix final}}} {
+  error "eco_fix: no round from $eco_from to $eco_to"
+}
+
+# a router report left by an earlier run of this round would be read by the next round
+file delete -force $out_dir/${eco_to}_drc.rpt
+read_stage $eco_from {SS FF}
 set_parasitics_model
 set_dont_use $dont_use_place
 
@@ -20,7 +34,7 @@ set_design_routing_layers
 
 # new and split nets get placement estimates, the routed ones the ECO's extraction
 estimate_parasitics -placement
-read_spef $out_dir/eco.spef
+read_spef $out_dir/[dict get {eco eco.spef eco_fix eco_fix_round.spef} $eco_from]
 set ::clock_tree_built 1
 read_constraints
 report_worst_slack -max
@@ -64,13 +78,21 @@ foreach inst [$block getInsts] {
 }
 puts "eco_fix: $changed_cells cells added or resized"
 
-# nets that the ECO's router left with violations are routed again as well, which cleared two
+# nets that the previous router left with violations are routed again as well, which cleared two
 # shorts at a partition's pin in the band of the 16-lane top (run 46)
-# the ECO writes its router's report only when it routed; otherwise the routing stage's stands
+# a stage writes its router's report only when it routed; otherwise the report of the last stage
+# that routed stands
 set violating {}
-set drc_path $out_dir/eco_drc.rpt
-if {![file exists $drc_path]} {
-  set drc_path $out_dir/route_drc.rpt
+set drc_candidates [dict get {eco {eco_drc.rpt route_drc.rpt} eco_fix {eco_fix_drc.rpt eco_drc.rpt route_drc.rpt}} $eco_from]
+set drc_path ""
+foreach candidate $drc_candidates {
+  if {[file exists $out_dir/$candidate]} {
+    set drc_path $out_dir/$candidate
+    break
+  }
+}
+if {$drc_path eq ""} {
+  error "eco_fix: no router report among $drc_candidates"
 }
 set drc_file [open $drc_path]
 foreach line [split [read $drc_file] \n] {
@@ -137,25 +159,27 @@ if {$changed_cells > 0 || [llength $violating] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $out_dir/eco_fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $out_dir/${eco_to}_drc.rpt -drc_report_iter_step 5 -verbose 1
 
   filler_placement {FILLER*_ASAP7_75t_*}
   global_connect
   check_placement -verbose
 } else {
   global_route -end_incremental
-  puts "eco_fix: nothing to repair, the database is written as the ECO left it"
+  puts "eco_fix: nothing to repair, the database is written as $eco_from left it"
 }
 
-write_stage final
-write_def $out_dir/final.def
+write_stage $eco_to
+if {$eco_to eq "final"} {
+  write_def $out_dir/final.def
+}
 
-# timing on extracted parasitics
+# timing on extracted parasitics, which the next round reads
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco_fix.spef
-read_spef $out_dir/eco_fix.spef
-set report $out_dir/final_timing.rpt
+write_spef $out_dir/${eco_to}_round.spef
+read_spef $out_dir/${eco_to}_round.spef
+set report $out_dir/${eco_to}_timing.rpt
 report_clock_skew -digits 1 > $report
 report_tns >> $report
 report_worst_slack -max >> $report
@@ -163,4 +187,4 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-write_summary $out_dir/final_summary.rpt
+write_summary $out_dir/${eco_to}_summary.rpt
