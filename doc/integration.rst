@@ -448,7 +448,9 @@ Memory BIST
 
 The BIST controller runs March C- at the core clock on all 40 memories at once, and is started and read over AHB-Lite.
 The Frombork-SDM specification, 'Memory BIST', bounds the time from the start write to ``BIST_DONE`` and gives the
-longer wait of a start written just after a core reset. The flat simulation of run 20 took 1,306 to 1,307 ``core_clk``
+longer waits of a start written just after a core reset and of a start written while a run begun before an ``hresetn``
+still goes on in the core. ``BIST_BUSY`` reads 0 after ``hresetn`` even while such a run goes on, so the first step of
+the procedure below does not see it, and the start waits in the core. The flat simulation of run 20 took 1,306 to 1,307 ``core_clk``
 cycles, and 1,354 for the start just after the core reset.
 
 #. Read ``STATUS`` (0x008) until ``CORE_IN_RESET`` (bit 8) and ``BIST_BUSY`` (bit 4) are 0.

@@ -230,8 +230,10 @@ AHB reset during a BIST run                                  the registers reset
                                                              the core when ``hresetn`` is asserted is dropped, unless the
                                                              run begins before the core sees the reset, at most three
                                                              ``hclk`` and three ``core_clk`` cycles later.
-``BIST_START`` before the result resent after ``hresetn``    runs; the resent result is loaded into neither the fail bits nor
-                                                             ``BIST_DONE``, and the run ends with its own result
+``BIST_START`` before the result resent after ``hresetn``    runs once the run still going on in the core has ended (the bound
+                                                             of 'Memory BIST' in the Frombork-SDM specification); the resent
+                                                             result is loaded into neither the fail bits nor ``BIST_DONE``,
+                                                             and the run ends with its own result
 write then read of one register, back to back                the read returns the written value
 read of ``CTRL``, reserved bits, unmapped offsets            0, OKAY
 write to a read-only register or an unmapped offset          ignored, OKAY

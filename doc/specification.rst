@@ -362,7 +362,10 @@ fixed 16 cycles). The controller then samples all fail bits, releases ``bist_mod
 
 ``BIST_DONE`` is set at most 1,310 core cycles after the end of the start write's data phase (1,307 in the testbench of
 run 56), against the limit of 4,000. A start that reaches the controller before the partitions leave reset after a core
-reset waits until they do, at about edge 64, so its ``BIST_DONE`` is set at most 1,310 core cycles after edge 64.
+reset waits until they do, at about edge 64, so its ``BIST_DONE`` is set at most 1,310 core cycles after edge 64. A start
+written while a run begun before an ``hresetn`` still goes on in the core waits for that run to end, so its
+``BIST_DONE`` is set at most 1,310 core cycles after that run ends. That run ends less than 1,310 core cycles after its
+own start write, which came before this one, so the whole wait is at most 2,620 core cycles from this start write.
 
 Spine
 -----
