@@ -361,7 +361,8 @@ flat-timing: $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef $(TOP_DIR)/fin
 # every level from its sources to gds, the sign-off command at each level and the project's own
 # checks; it takes hours and runs outside ci
 # the partition's sign-off runs while the top is built, and the flat checks beside the top's sign-off;
-# RECORD=1 writes each level's figures to runs/signoff.csv
+# RECORD=1 writes each level's figures to runs/signoff.csv, and RELEASE=1 runs the sign-off command's
+# release bars instead
 PARTITION_SIGNOFF_CORES ?= 4
 SIGNOFF_GROUPS := signoff-partition signoff-top signoff-flat
 
@@ -376,11 +377,11 @@ signoff:
 	BUILD=$(BUILD) flow/signoff.sh verdict
 
 signoff-partition: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_VIEWS) | $(LIB_COPIES)
-	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) RECORD=$(RECORD) flow/signoff.sh partition
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) RECORD=$(RECORD) RELEASE=$(RELEASE) flow/signoff.sh partition
 
 # the top's check of its levels reads the partition's finished run
 signoff-top: signoff-partition $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
-	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) RECORD=$(RECORD) flow/signoff.sh top
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) RECORD=$(RECORD) RELEASE=$(RELEASE) flow/signoff.sh top
 
 signoff-flat: $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef | $(LIB_COPIES)
 	BUILD=$(BUILD) THREADS=2 flow/signoff.sh flat

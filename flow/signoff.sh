@@ -20,6 +20,15 @@ python=${PYTHON_EXE:-python3}
 # RECORD=1 writes the run's figures to runs/signoff.csv instead of comparing them
 record=()
 [[ ${RECORD:-} == 1 ]] && record=(--record)
+# RELEASE=1 runs the sign-off command with its release bars, which compare the figures with
+# runs/signoff.csv and so cannot record them in the same run
+if [[ ${RELEASE:-} == 1 ]]; then
+  if [[ ${RECORD:-} == 1 ]]; then
+    echo "flow/signoff.sh: RECORD=1 and RELEASE=1 cannot be given together" >&2
+    exit 2
+  fi
+  record=(--release)
+fi
 results=$build/signoff/verdicts-$group$suffix.txt
 checks=$build/checks$suffix
 flat=$build/flat$suffix
