@@ -232,7 +232,7 @@ $(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/eco.odb $(call sums,flow/eco_fix.tcl) $(call 
 	@mkdir -p $(@D)
 	ECO_FROM=eco ECO_TO=eco_fix $(call openroad_stage_command,$(TOP),eco_fix,eco_fix)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco_fix.odb $(call sums,flow/eco_fix.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco_fix.odb $(call sums,flow/eco_fix.tcl flow/eco_split.tcl) $(call sums,$(FLOW_COMMON)) $(call sums,$(TOP_SDC))
 	@mkdir -p $(@D)
 	ECO_FROM=eco_fix ECO_TO=final $(call openroad_stage_command,$(TOP),eco_fix,eco_final)
 

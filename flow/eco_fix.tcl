@@ -39,6 +39,11 @@ set ::clock_tree_built 1
 read_constraints
 report_worst_slack -max
 report_worst_slack -min
+set split_pins {}
+if {$eco_to eq "final"} {
+  source flow/eco_split.tcl
+  set split_pins [split_find $block]
+}
 
 # cells and nets as the ECO left them
 set masters {}
@@ -68,124 +73,11 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_hold -hold_margin 12 -max_buffer_percent 10
 
-# long wires left over the slew limit, split in the final round
-# repair_design buffers a net by its own wire model, which read net3524 of the 16-lane top (a
-# BUFx16f driving 148 um on m3) as within the limit, while the first round's extraction and
-# sign-off read 333 ps; a final round without this step left that pin as it was (run 64). Here each
-# input pin of a net with a half-perimeter of 50 um or more that still reads over 90% of the kit's
-# input slew limit of 320 ps gets a buffer halfway along an L-shaped path from its driver, at the
-# point nearest the middle that lies outside every macro, which halves the wire behind the pin.
-# Nets routed since the first round read the extraction here, and nets that this round's repair
-# changed read the placement estimate. The step fails when a pin has no single driver or when
-# legalisation moves a buffer more than 20 um from its point.
+# long wires that read over the slew limit on the first round's extraction get a buffer halfway
+# (flow/eco_split.tcl, the final round only)
 set split_buffers {}
 if {$eco_to eq "final"} {
-  set split_limit [expr {0.9 * 320.0}]
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-    }
-  }
-  proc outside_macros {x y boxes} {
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 - 1.0 && $x < $x1 + 1.0 && $y > $y0 - 1.0 && $y < $y1 + 1.0} {
-        return 0
-      }
-    }
-    return 1
-  }
-  proc iterm_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  }
-  set split_pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set box [$net getTermBBox]
-    if {$box eq "NULL" || [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]] < 50} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $split_limit} {
-        lappend split_pins [list $iterm $slew]
-      }
-    }
-  }
-  set index 0
-  foreach entry $split_pins {
-    lassign $entry iterm slew
-    set net [$iterm getNet]
-    set drivers {}
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        lappend drivers $candidate
-      }
-    }
-    if {[llength $drivers] != 1} {
-      error "eco_fix: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads [format %.1f $slew] ps on a net with [llength $drivers] drivers"
-    }
-    lassign [iterm_center [lindex $drivers 0]] x0 y0
-    lassign [iterm_center $iterm] x1 y1
-    # the two L-shaped paths, sampled every 0.5 um; the point outside every macro nearest the middle
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set best ""
-    set best_distance 1e9
-    foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-      lassign $corner cx cy
-      for {set step 0.0} {$step <= $length} {set step [expr {$step + 0.5}]} {
-        set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-        if {$step <= $first} {
-          set fraction [expr {$first > 0 ? $step / $first : 0.0}]
-          set px [expr {$x0 + ($cx - $x0) * $fraction}]
-          set py [expr {$y0 + ($cy - $y0) * $fraction}]
-        } else {
-          set rest [expr {$length - $first}]
-          set fraction [expr {$rest > 0 ? ($step - $first) / $rest : 0.0}]
-          set px [expr {$cx + ($x1 - $cx) * $fraction}]
-          set py [expr {$cy + ($y1 - $cy) * $fraction}]
-        }
-        set distance [expr {abs($step - $length / 2.0)}]
-        if {$distance < $best_distance && [outside_macros $px $py $macro_boxes]} {
-          set best [list $px $py]
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "eco_fix: no point outside the macros between the driver and [[$iterm getInst] getName]"
-    }
-    set name slew_split_$index
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin_name] -location $best \
-      -buffer_name $name -net_name ${name}_net
-    # the buffer is the new driver of the pin's net
-    set buffer ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set buffer [$candidate getInst]
-      }
-    }
-    if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} {
-      error "eco_fix: no new buffer drives $pin_name after insert_buffer"
-    }
-    set name [$buffer getName]
-    lappend split_buffers [list $buffer $best]
-    puts [format "eco_fix: %s reads %.1f ps on %.1f um from its driver; %s at (%.2f, %.2f) um" $pin_name $slew \
-      $length $name {*}$best]
-    incr index
-  }
-  puts "eco_fix: [llength $split_buffers] long wires split"
+  set split_buffers [split_apply $block $split_pins]
 }
 
 # what changed
@@ -251,13 +143,8 @@ if {$changed_cells > 0 || [llength $violating] > 0} {
   }
   check_placement -verbose
   global_connect
-  foreach entry $split_buffers {
-    lassign $entry buffer point
-    lassign [$buffer getLocation] bx by
-    set moved [expr {abs([ord::dbu_to_microns $bx] - [lindex $point 0]) + abs([ord::dbu_to_microns $by] - [lindex $point 1])}]
-    if {$moved > 20.0} {
-      error "eco_fix: legalisation moved [$buffer getName] [format %.1f $moved] um from its point"
-    }
+  if {$eco_to eq "final"} {
+    split_check $split_buffers
   }
 
   # nets whose pins changed or moved lose their wires; the router routes them and keeps the rest
