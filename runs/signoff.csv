@@ -17,6 +17,24 @@ frombork_sdm,setup_slack_ns,0.214623
 frombork_sdm,synth_cells,7953
 frombork_sdm,timed_endpoints,26544
 frombork_sdm,wire_length_um,379451
+frombork_sdm_16lane,bench_lanes,16
+frombork_sdm_16lane,bench_latency_cycles,534
+frombork_sdm_16lane,bench_llrs_per_cycle,192
+frombork_sdm_16lane,bench_mbist_cycles,1307
+frombork_sdm_16lane,cell_area_um2,3882.23
+frombork_sdm_16lane,core_area_um2,196307
+frombork_sdm_16lane,die_area_um2,200235
+frombork_sdm_16lane,excepted_endpoints,1052
+frombork_sdm_16lane,exceptions,15
+frombork_sdm_16lane,hold_slack_ns,0.005741
+frombork_sdm_16lane,llrs_per_lane_cycle,12
+frombork_sdm_16lane,max_delays_ns,11.25
+frombork_sdm_16lane,period_ns,1.25
+frombork_sdm_16lane,power_mw,505.085
+frombork_sdm_16lane,setup_slack_ns,0.122412
+frombork_sdm_16lane,synth_cells,13751
+frombork_sdm_16lane,timed_endpoints,46248
+frombork_sdm_16lane,wire_length_um,809040
 sdm_partition,bench_lanes,8
 sdm_partition,bench_latency_cycles,534
 sdm_partition,bench_llrs_per_cycle,96
