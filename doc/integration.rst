@@ -56,11 +56,12 @@ The abstract of the partition is the one the top was built with (``flow/views.tc
 without a layout in the stream, so a merged GDS of the chip has empty cells ``fakeram7_128x64`` and
 ``fakeregfile_128x64``, 40 instances in all.
 
-The derivative's views come from ``make handoff CONFIG=16lane``. The partition's views were written from run 55's
-partition, and each mode's SDC read clean in plain ``sta``. The top's views follow from a top that signs off and have
-not been written. The top of run 57 was built with the partition's abstract and timing models that ``flow/views.tcl``
-wrote from run 55's routed partition, with the partition's eight M6 bands open. A merged GDS of the derivative has 48
-empty memory cells, 32 ``fakeram7_128x64`` and 16 ``fakeregfile_128x64``.
+The derivative's views come from ``make handoff CONFIG=16lane``, which wrote both levels' views from run 67's
+databases (run 61's partition and run 67's top); each mode's SDC read clean in plain ``sta`` at both levels, and the
+top's abstract has 1,827 signal pins, M9 supply pins and 32 M6 bands open. The top of run 67 was built with the
+partition's abstract and timing models that ``flow/views.tcl`` wrote from run 61's routed partition, with the
+partition's eight M6 bands open. A merged GDS of the derivative has 48 empty memory cells, 32 ``fakeram7_128x64`` and
+16 ``fakeregfile_128x64``. The 8-lane views of the table above come from run 66.
 
 Outline and orientation
 -----------------------
@@ -207,9 +208,9 @@ item                                           value
 feed assumed by the top's IR analysis          every M9 strap of each rail along its whole length (the sign-off
                                                analysis feeds a block at its pins on their highest layer); with
                                                bumps, the chip's own drop to the straps comes on top
-static IR drop at the top, VDD and VSS         0.57% and 0.47% (run 26), at SS with each partition at its own
+static IR drop at the top, VDD and VSS         0.52% and 0.43% (run 66), at SS with each partition at its own
                                                run's 42.4 mW
-static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 20)
+static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 65)
 derivative's top, VDD and VSS                  0.74% and 0.65% (run 57, a top that is not signed off)
 derivative's partition, VDD and VSS            1.42% and 1.41% (run 55)
 derivative, both levels, VDD and VSS           2.16% and 2.07% against 3% (run 57's IR split)
@@ -283,10 +284,10 @@ Clocks
 ================ ============= =================== ============================================================
 clock            period        entry               insertion delay at the registers, SS / TT / FF
 ================ ============= =================== ============================================================
-``core_clk``     1.25 ns       north edge, x =     spine's registers 471.5 / 365.7 / 305.7 ps; partitions'
+``core_clk``     1.25 ns       north edge, x =     spine's registers 471.6 / 365.4 / 305.1 ps; partitions'
                  (10 ns in     78.060 um, M5       registers: the arrival at the partition's clock pin plus
-                 shift)                            240.7 / 179.2 / 145.5 ps inside it (run 26)
-``hclk``         2.5 ns        north edge, x =     124.4 / 90.9 / 72.8 ps (run 26)
+                 shift)                            239.0 / 178.1 / 144.7 ps inside it (run 66)
+``hclk``         2.5 ns        north edge, x =     128.4 / 92.8 / 73.7 ps (run 66)
                  (10 ns in     79.248 um, M7
                  shift)
 ================ ============= =================== ============================================================
@@ -298,22 +299,20 @@ clocks and extracted parasitics. Each hand-off SDC gives them in a comment, and 
 the late arrival with its spread at each corner.
 
 The derivative's clocks enter at the same edge and on the same layers, ``core_clk`` at x = 124.908 um and ``hclk`` at
-x = 125.904 um (run 31). The insertion delays at its top come with its hand-off views, which have not been written.
+x = 125.904 um (run 31). Its hand-off SDCs give these insertion delays (run 67):
 
 ================================ ========================================================================================
 clock in ``frombork_sdm_16lane`` insertion delay at the registers, SS / TT / FF
 ================================ ========================================================================================
-``core_clk``, spine's registers  not yet available
-``core_clk``, partitions'        the arrival at the partition's clock pin plus 267.0 / 206.5 / 172.6 ps inside it
-registers                        (run 30, by the method of the partition's views)
-``hclk``                         not yet available
+``core_clk``, spine's registers  541.1 / 420.1 / 351.5 ps
+``core_clk``, partitions'        the arrival at the partition's clock pin plus 267.3 / 198.7 / 161.7 ps inside it
+registers
+``hclk``                         127.6 / 94.2 / 76.5 ps
 ================================ ========================================================================================
 
-The partition's figure is the one that ``flow/views.tcl`` writes with the partition's views and that the top's trunk is
-balanced against. It is not the hand-off SDC's mean arrival of the table above: by the views' method, run 26's 8-lane
-partition reads 230.9 / 176.2 / 145.7 ps. At the clock tree of run 31, with placement parasitics, the spine's
-``core_clk`` registers read 651.1 ps at SS and 418.0 ps at FF on average, and the partitions' registers 639.7 and 428.3
-ps. These are estimates from run 31's unrouted top, and the hand-off figures replace them.
+The partitions' figures in both tables are the hand-off SDCs' mean arrivals. The figure that ``flow/views.tcl`` writes
+with the partition's views, and that the top's trunk is balanced against, is computed differently: by the views'
+method, run 26's 8-lane partition reads 230.9 / 176.2 / 145.7 ps.
 
 Setup uncertainty is 25 ps and hold uncertainty 10 ps in every mode, with 5% on-chip variation on cells and nets and
 10% on the memories, which have only a typical view.
@@ -504,21 +503,20 @@ The memories have only a typical timing view and an estimated power, so these fi
 * the memories' power, 3 mW a single-port and 5 mW a two-port memory at full access from the specification, and with
   it the power and IR-drop figures above
 
-The derivative's power figures come from run 55's partition and run 57's top, which is not signed off; its
-insertion delays at the clock tree of run 31 rest on placement parasitics.
+The derivative's power split comes from run 55's partition and run 57's top, which was not signed off, and was not
+made again on runs 61 and 67.
 
 Open items
 ----------
 
-* ``frombork_sdm`` was released signed off at run 26 (release 1.1), and signs off again on run 60's layout at commit d045f59
-  (setup +214.6 ps at SS, hold +9.8 ps at FF).
-* ``frombork_sdm_16lane`` is not signed off: in run 61 two top-level nets end over the slew limit of 0.32 ns at SS
-  (0.333 and 0.323 ns) after the top's last repair round; its routing is clean, with the ECO's M7 strips reaching
-  0.3 um inside each partition's side edges. Its hand-off views and insertion delays at the top follow from a top
-  that signs off.
-* ``sdm_partition_2lane`` is signed off (run 61): setup +1.2 ps at SS, hold +2.5 ps at FF, the memory paths in
-  functional mode at least 568.6 ps (an estimate on the typical-only views). Its pin order in ``doc/handoff/`` comes
-  from run 61; its hand-off views come from run 55's partition and were not made again.
+* ``frombork_sdm`` was released signed off at run 26 (release 1.1). On run 60's layout with the final repair round
+  it passes the sign-off command's release bars at commit bf8234c (run 66): setup +214.6 ps at SS, hold +9.8 ps at FF.
+* ``frombork_sdm_16lane`` has no sign-off verdict on run 67's layout yet: its release run at commit 20ae06c had passed
+  29 checks, ``electrical`` (no pin over the slew limit after the final repair round split two long wires), ``slack``,
+  ``drc`` and ``lvs`` among them, when these notes were written; setup +122.4 ps at SS, hold +5.7 ps at FF. Flat
+  timing passes in every mode and corner (setup +4.9 ps, hold +3.1 ps).
+* ``sdm_partition_2lane`` passes the release bars on run 61's layout (run 65): setup +1.2 ps at SS, hold +2.5 ps at
+  FF, the memory paths in functional mode at least 568.6 ps (an estimate on the typical-only views).
 * Capture at speed has no timing mode.
 * The memories have no layout in the stream and only a typical timing view.
 * Placement other than ``R0`` has not been checked.

@@ -9,17 +9,20 @@ to 8 share one, runs 9 and 10 share the record of the first ``make signoff``, ru
 with its own warm-up flops, synthesis trials, the 8-lane closing check and the 16-lane top's route and a CI run, share ``r17``,
 runs 40 to 51, the 2-lane rtl names, the top's ECO on placement estimates and the repair round after it, share ``r18``,
 runs 52 to 59, clean builds of both configurations, the 16-lane top's ECO with its repair round and two CI runs,
-share ``r19``, and runs 60 to 63, the layouts of both configurations after the spine's mends, the tests of those
-mends and a CI run, share ``r20``.
+share ``r19``, runs 60 to 63, the layouts of both configurations after the spine's mends, the tests of those
+mends and a CI run, share ``r20``, and runs 64 to 68, the tops' final repair round and the release runs of all four
+levels, share ``r21``.
 Figures at placement are estimates from placement parasitics with ideal clocks and the typical-only SRAM views. WNS,
 TNS and hold are given as partition / top, in ps, at SS (hold at the worst corner); runs 4 and 5 give the sign-off's
 own extraction. ``signoff.csv`` holds the figures written by the sign-off command with ``--record``: both partitions'
-of runs 60 and 61, and the 8-lane top's of run 60.
+of runs 60 and 61, the 8-lane top's of run 60, and the 16-lane top's of run 67.
 
 **Release 1.0** is run 20 (commit ca67d85) and **release 1.1** is run 26 (commit 9c9a7f2): in each, ``make signoff``
 passed at both levels from a clean checkout, and ``signoff run --release`` passed at each level on its build.
 Run 56 (commit e0022e5) signed release 1.1's configuration off again from a clean checkout with the current
-scripts; ``--release`` was not run on it.
+scripts; ``--release`` was not run on it. Runs 65 to 67 ran ``signoff run --release`` at all four levels of the layouts
+of runs 60 and 61 with the tops' final repair round, at three commits (af1905d, bf8234c and 20ae06c) and not from one
+clean checkout, so no release is named for them.
 
 === ============================ ==================== ============= ========= ===== ======== === ==================================
 run what                         stage reached        WNS           TNS       hold  overflow DRC area
@@ -173,4 +176,18 @@ run what                         stage reached        WNS           TNS       ho
                                                                                                  inputs
 63  CI from a clean clone at     test command         --            --        --    --       --  795 s, empty HOME
     1686f78
+64  two repair rounds after the  both tops' final     -- / +214.5   -- / 0    +11.2 0        0   16-lane top: the same two slew
+    ECO, 5b57a73                 rounds                                       /                  pins after the second round
+                                                                              +5.4               (332.95, 331.31 ps)
+65  release runs, both           both SIGNOFF PASS    +24.8 /       0 / --    +3.6  0        0   --release on the partitions of
+    partitions                   (--release)          +1.2                    /                  runs 60 and 61
+                                                                              +2.5
+66  8-lane top of run 64:        SIGNOFF PASS         -- / +214.6   -- / 0    +9.8  0        0   flat timing, flat sims, IR split
+    release run, flat group,     (--release), own                                                pass; hand-off views written;
+    hand-off                     checks, flat group                                              12,429 top cells
+67  16-lane top, final round     29 checks passed,    -- / +122.4   -- / 0    +5.7  0        0   no slew pin over the limit; flat
+    splits long wires, e297ae9;  faults running; own                                             timing in every mode and corner;
+    release run at 20ae06c       checks, flat group                                              hand-off views; 23,414 top cells
+68  8-lane top again at e297ae9  both repair rounds   --            --        --    --       --  final database byte for byte
+                                                                                                 run 66's
 === ============================ ==================== ============= ========= ===== ======== === ==================================

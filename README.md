@@ -18,28 +18,32 @@ The routed top of run 60 (commit 524165c): eight partitions (outlined) in two co
 spine, under the top's M7 to M9 mesh, with the M6 bands kept for chip buses hatched. `doc/images/sdm_partition_route.png`
 shows the routed partition of the same run. Both are drawn by `flow/picture.py` from the level's DEF (`make pictures`).
 `doc/images/sdm_partition_2lane_route.png` and `doc/images/frombork_sdm_16lane_route.png` show the 2-lane partition
-and the 16-lane top of run 61 (`make CONFIG=16lane pictures`).
+and the 16-lane top of run 61 (`make CONFIG=16lane pictures`); drawn again from the final DEFs of runs 66 and 67, all four
+pictures came out byte for byte the same.
 
-**Status.** At commit 524165c, which holds the spine's two mends of commit 679bb0e (the reload after a core reset no
-longer delays a commit; the register file takes no transfer once `hresetn` is low), M6 bands of at least one third of
-each partition's tracks and one routing-layer setting for every routing stage, every level was laid out again from
-synthesis:
+**Status.** Every level of both configurations was laid out again from synthesis at commit 524165c, which holds the
+spine's two mends of commit 679bb0e (the reload after a core reset no longer delays a commit; the register file takes
+no transfer once `hresetn` is low), M6 bands of at least one third of each partition's tracks and one routing-layer
+setting for every routing stage (runs 60 and 61). The tops then took a second repair round after the ECO, which also
+splits long wires over 90% of the slew limit (commits 5b57a73 and e297ae9, runs 64, 67 and 68). The sign-off
+command's release bars (`signoff run --release`) give:
 
 | level | result | run |
 |---|---|---|
-| `sdm_partition` | SIGNOFF PASS (29 passed): setup +24.8 ps at SS, hold +3.6 ps at FF; own checks and views probe pass | 60 |
-| `frombork_sdm` | SIGNOFF PASS (30 passed) at commit d045f59: setup +214.6 ps at SS, hold +9.8 ps at FF; own checks and the IR split pass | 60 |
-| `sdm_partition_2lane` | SIGNOFF PASS (28 passed): setup +1.2 ps at SS, hold +2.5 ps at FF; own checks pass | 61 |
-| `frombork_sdm_16lane` | not signed off (27 passed): `electrical` fails on two slew pins (0.333 and 0.323 ns at SS against 0.32); `routing` is clean but for the stale pending row, since removed; `crossings` failed on the earlier entry for `hresetn` and passes alone at d045f59; setup +122.1 ps, hold +5.7 ps; own checks, flat simulations and IR split pass | 61 |
+| `sdm_partition` | SIGNOFF PASS with `--release` (30 passed) on run 60's layout: setup +24.8 ps at SS, hold +3.6 ps at FF; own checks and views probe pass | 65 |
+| `frombork_sdm` | SIGNOFF PASS with `--release` (31 passed) at commit bf8234c: setup +214.6 ps at SS, hold +9.8 ps at FF; own checks, flat timing, flat simulations and the IR split pass; commit e297ae9 rebuilds its final database byte for byte (run 68) | 66 |
+| `sdm_partition_2lane` | SIGNOFF PASS with `--release` (29 passed) on run 61's layout: setup +1.2 ps at SS, hold +2.5 ps at FF; own checks pass | 65 |
+| `frombork_sdm_16lane` | no verdict yet: its release run at commit 20ae06c had passed 29 checks, `electrical` (no pin over the slew limit), `slack`, `drc` and `lvs` among them, with `faults` and `record` still running when this was committed; setup +122.4 ps at SS, hold +5.7 ps at FF (its `--record` run); own checks, flat timing and flat simulations pass; the IR split was not run | 67 |
 
-Flat timing passes in every mode and corner at 8 lanes (run 60). `runs/r20_spine_mends.rst` gives runs 60 to 63. Release 1.1 (run 26, commit 9c9a7f2) and release 1.0 (run 20,
-commit ca67d85) are the released builds; `signoff run --release` has not run on runs 60 and 61.
+`runs/r21_final_round_releases.rst` gives runs 64 to 68 and says at which commit each release run was made. Release
+1.1 (run 26, commit 9c9a7f2) and release 1.0 (run 20, commit ca67d85) are the earlier released builds.
 
 ## Targets and results
 
 Each figure names its run. Runs 60 and 61 are the layouts of both configurations at commit 524165c, from synthesis
-(`runs/r20_spine_mends.rst`); runs 20 and 26 built release 1.0 and 1.1 (commits ca67d85 and 9c9a7f2). A dash is a
-figure not measured on the current layout.
+(`runs/r20_spine_mends.rst`); runs 64 to 68 add the tops' final repair round and the release runs
+(`runs/r21_final_round_releases.rst`); runs 20 and 26 built release 1.0 and 1.1 (commits ca67d85 and 9c9a7f2). A dash
+is a figure not measured on the current layout.
 
 | target (specification) | limit | 8 lanes (release 1.x) | run | 16 lanes (derivative) | run |
 |---|---|---|---|---|---|
@@ -50,20 +54,20 @@ figure not measured on the current layout.
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 60 | partition 90.0% / 80.0%, top: `mutants` passes | 61 |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 60, 62 | 100% / 100% at both levels | 61, 62 |
 | setup and hold, partition, every mode and corner | no negative slack | setup +24.8 ps (SS), hold +3.6 ps (FF), SIGNOFF PASS | 60 | setup +1.2 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS | 61 |
-| setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 60 | setup +122.1 ps (SS), hold +5.7 ps (FF); the top is not signed off | 61 |
-| flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 60 | func: setup +4.9 ps (SS), hold +3.1 ps (FF); mbist at SS and FF passed; the other four sessions were not run (the group was stopped to free the machine for CI) | 61 |
-| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 60 | 1.42% / 0.71% / 2.13% (VDD; the top not signed off) | 61 |
-| DRC, LVS, routing | clean | 0 at both levels | 60 | clean at both levels: `drc`, `lvs` and `routing` pass | 61 |
-| slew, capacitance, fanout | within the kit's limits | passed at both levels | 60 | partition passes; top: two pins over the slew limit (0.333 and 0.323 ns at SS) | 61 |
-| clock slew at TT | at most 60 ps | partition 16.7 ps, top 20.1 ps | 60 | partition 19.1 ps; the top's `clocks` passes | 61 |
+| setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 66 | setup +122.4 ps (SS), hold +5.7 ps (FF); the release run's verdict is not in | 67 |
+| flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 66 | setup +4.9 ps (SS), hold +3.1 ps (FF), every mode and corner | 67 |
+| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 66 | 1.42% / `ir` passes / -- (the IR split was not run) | 65, 67 |
+| DRC, LVS, routing | clean | 0 at both levels | 65, 66 | 0 at both levels | 65, 67 |
+| slew, capacitance, fanout | within the kit's limits | passed at both levels | 65, 66 | passed at both levels | 65, 67 |
+| clock slew at TT | at most 60 ps | partition 16.7 ps, top 20.1 ps | 65, 66 | partition 19.1 ps; the top's `clocks` passes | 65, 67 |
 | SRAM paths in func, partition | at least 63 ps | 372.7 ps (estimate: typical-only SRAM views) | 60 | 568.6 ps (estimate) | 61 |
 | partition outline | 52%, 1.3 to 1 (8 lanes: at most 12,300 um2) | 126.144 x 97.2 um = 12,261 um2, 51.9% at the floorplan | 60 | 157.248 x 121.5 um = 19,106 um2, 52.0% at the floorplan, 1.30 | 61 |
 | channels between the top's rows | at most 10 um | 6.48 um | 60 | 8.10 um | 61 |
-| SLVT share | at most 35% | 0.7% of the subsystem's cells (2,218 SLVT) | 60 | 0.8% of the subsystem's cells (4,203 SLVT) | 61 |
-| scan | 64 pairs, 1,200 flops a chain | 35,721 flops, the longest chain 573 | 60 | 56,753 flops, the longest chain 897; partition 6,278 flops on 7 chains | 61 |
-| M6 bands kept free | at least one third of the M6 tracks over every partition | 510 of 1,519 tracks (6 bands of 85); all 24 bands clear at the top | 60 | 640 of 1,898 tracks (8 bands of 80); all 32 bands clear at the top | 61 |
-| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 35,978 placed, top 12,427 | 60 | partition 63,015 placed, top 23,404 | 61 |
-| power at the workload (sign-off's figure, SS) | -- | partition 42.4 mW, top 348.7 mW | 60 | partition 60.6 mW, top 505.1 mW (not signed off) | 61 |
+| SLVT share | at most 35% | 0.7% of the subsystem's cells (2,218 SLVT) | 66 | 0.8% of the subsystem's cells (4,203 SLVT) | 67 |
+| scan | 64 pairs, 1,200 flops a chain | 35,721 flops, the longest chain 573 | 66 | 56,753 flops, the longest chain 897; partition 6,278 flops on 7 chains | 67 |
+| M6 bands kept free | at least one third of the M6 tracks over every partition | 510 of 1,519 tracks (6 bands of 85); all 24 bands clear at the top | 66 | 640 of 1,898 tracks (8 bands of 80); all 32 bands clear at the top | 67 |
+| cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 35,978 placed, top 12,429 | 65, 66 | partition 63,015 placed, top 23,414 | 65, 67 |
+| power at the workload (sign-off's figure, SS) | -- | partition 42.4 mW, top 348.7 mW | 65, 66 | partition 60.6 mW, top 505.1 mW | 65, 67 |
 | test command from a clean clone | aim 20 minutes | 13 minutes for both configurations together at commit 1686f78 (empty HOME) | 63 | (same run) | 63 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
@@ -111,7 +115,9 @@ same stage scripts and constraints, each level in its own folder under `build/`.
 
 Other targets: `make partition-place`, `make top-place`, `make check-targets`, and a target for each stage
 (`partition-synth`, ..., `partition-eco`, `top-stitch`, `top-cts`, `top-route`, `top-eco`, `top-eco-fix`,
-`top-gds`); the top's final database comes from `top-eco-fix`, a repair round on the ECO's own extraction. Each stage writes
+`top-eco-final`, `top-gds`); the top's final database comes from two repair rounds after the ECO, `top-eco-fix` and
+`top-eco-final`, each on the previous stage's own extraction, and the final round also splits the long wires that read
+over 90% of the slew limit on the first round's extraction (`flow/eco_split.tcl`). Each stage writes
 `build/LEVEL/STAGE.odb`, and a stage is redone when the content of its sources changes. `build/` is meant to be a link
 to a cache folder outside the checkout.
 
@@ -123,7 +129,8 @@ BIST simulations (`make flat-sim`), and last the IR split (`flow/check_ir_split.
 if any failed. It took 105 minutes on 8 threads (run 26). The routing layers of every routing stage come from one
 setting for each level in `flow/platform.tcl` (M2 to M6 in a partition; M2 to M7 at the top, clocks M5 to M7), which
 `flow/check_targets.tcl` checks. `make signoff RECORD=1` writes both levels' figures to
-`runs/signoff.csv`. `make handoff` writes the hand-off views (below), `make pin-order` both levels' routed pin orders
+`runs/signoff.csv`, and `make signoff RELEASE=1` runs the sign-off command with its release bars, which compare the
+figures with that file. `make handoff` writes the hand-off views (below), `make pin-order` both levels' routed pin orders
 to `doc/handoff/`, and `make pictures` the routed pictures in `doc/images/`. `make power` gives each level's power at
 SS and TT from power-only runs of the sign-off command (`signoff/power/`), split by `flow/power_split.py` into the
 partitions' cells, the memories and the spine. The partition's group also runs the views probe
@@ -151,23 +158,24 @@ allow.
 top's with the M6 bands open and its M9 supply pins), Liberty at SS, FF and TT (one corner a session, no port
 driver), the final netlist, SPEF for each corner, a plain SDC for each mode (func, mbist, shift) that reads in OpenSTA
 without the sign-off command, and the pin order. `doc/integration.rst` gives outline, pins, bands, supplies, clocks,
-port budgets, resets, scan and the memory BIST procedure. The views are built, not kept. `make handoff` ran on run 26's databases,
-where each of the six SDCs read in plain `sta` with no warning, and `make handoff CONFIG=16lane` made the 2-lane
-partition's views from run 55; neither was run on the layouts of runs 60 and 61. `make pin-order` wrote the pin orders
-of all four levels in `doc/handoff/` from runs 60 and 61.
+port budgets, resets, scan and the memory BIST procedure. The views are built, not kept. `make handoff` ran on run 66's
+databases and `make handoff CONFIG=16lane` on run 67's, and each of the twelve SDCs read in plain `sta` with no
+warning. `make pin-order` wrote the pin orders of all four levels in `doc/handoff/` from runs 60 and 61; the hand-off
+runs wrote the same orders again.
 
 ## Open items
 
-* `frombork_sdm_16lane` is not signed off. In run 61 its routing is clean (the ECO's M7 strips now reach 0.3 um inside
-  each partition's side edge, where run 57 left three shorts), and two top-level nets end over the slew limit of
-  0.32 ns after the repair round's reroute (0.333 and 0.323 ns at SS), which `signoff/pending` lists item by item. A
-  repair on the routed top's own extraction for those two nets is the next step.
-* Release 2.0 is not made: the 16-lane top, `signoff run --release` at the four levels and the top half of `make
-  handoff CONFIG=16lane` remain.
-* `signoff run --release` has not run at commit 524165c or later, and `make handoff` has not been run on runs 60 and
-  61; the hand-off views of both configurations in `doc/integration.rst` come from runs 26 and 55.
+* No release is named for these layouts. The release bars pass at all four levels, but at three commits and not from
+  one clean checkout: the partitions at af1905d (run 65), the 8-lane top at bf8234c (run 66; commit e297ae9 rebuilds its
+  final database byte for byte, run 68, and its release run was not repeated there), and the 16-lane top at 20ae06c
+  (run 67), whose run had not ended when this was committed. `make signoff RELEASE=1` from a clean checkout has not
+  been run.
 * The power split (`make power`) and the IR split of the derivative in `doc/integration.rst` come from run 57's
   layout and were not made again.
+* The final repair round's split of long wires (`flow/eco_split.tcl`) rests on set thresholds: pins over 90% of the
+  slew limit on nets of 50 um or more, left alone when the repair has put a driver within 30 um. Its buffer goes
+  halfway along an L-shaped path between driver and pin, not along the routed wire, and the new wires are judged only
+  by the extraction after routing (run 67).
 * Two gates of the register file's early reset, on `commit` and `bist_start`, cannot be seen at the ports: removing
   either passes every bench run, because the configuration transfer and the BIST status drop the pulse as the core
   sees the reset. A hand mutant that holds the count after a plain reload also passes (run 62).
@@ -175,9 +183,11 @@ of all four levels in `doc/handoff/` from runs 60 and 61.
   `hclk` reset synchronizer; `crossings` takes that crossing on its reason (scheme `other`), not verified.
 * The 2-lane partition signs off with setup +1.2 ps at SS and hold +2.5 ps at FF (run 61), against +10.2 and +2.7 ps
   in run 55; flat timing covers the paths across its edge (func: setup +4.9 ps, hold +3.1 ps in run 61).
-* The 16-lane top's route, ECO and repair round each hold 20 to 26 GB; the kernel ended runs beside them four times in
+* The 16-lane top's route, ECO and repair rounds each hold 20 to 26 GB; the kernel ended runs beside them four times in
   runs 60 and 61 (the 2-lane partition's first sign-off, the top's first repair round, the 8-lane top's first sign-off
-  and a CI trial clone), so they need the machine's memory to themselves but for small runs.
+  and a CI trial clone), so they need the machine's memory to themselves but for small runs. Its sign-off (9.4 GB in
+  the sign-off command's own process) was ended once more beside the flat group's simulations and two flat timing
+  sessions (run 67), and ran again.
 * The views probe admits the derates that `write_timing_model` leaves out of the views' input arcs; only flat timing
   covers those paths.
 * The top's M6 band openings stand 48 nm above the partitions' own bands, in both configurations, because the
