@@ -211,9 +211,9 @@ feed assumed by the top's IR analysis          every M9 strap of each rail along
 static IR drop at the top, VDD and VSS         0.52% and 0.43% (run 66), at SS with each partition at its own
                                                run's 42.4 mW
 static IR drop in the partition, VDD and VSS   1.38% and 1.38% (run 65)
-derivative's top, VDD and VSS                  0.74% and 0.65% (run 57, a top that is not signed off)
-derivative's partition, VDD and VSS            1.42% and 1.41% (run 55)
-derivative, both levels, VDD and VSS           2.16% and 2.07% against 3% (run 57's IR split)
+derivative's top, VDD and VSS                  0.71% and 0.70% (run 67)
+derivative's partition, VDD and VSS            1.42% and 1.42% (run 65)
+derivative, both levels, VDD and VSS           2.13% and 2.12% against 3% (run 67's IR split)
 ============================================== ====================================================================
 
 The specification sized the derivative's grids on an estimated bound of 0.26% at the top (Frombork-SDM specification,
@@ -511,10 +511,9 @@ Open items
 
 * ``frombork_sdm`` was released signed off at run 26 (release 1.1). On run 60's layout with the final repair round
   it passes the sign-off command's release bars at commit bf8234c (run 66): setup +214.6 ps at SS, hold +9.8 ps at FF.
-* ``frombork_sdm_16lane`` has no sign-off verdict on run 67's layout yet: its release run at commit 20ae06c had passed
-  29 checks, ``electrical`` (no pin over the slew limit after the final repair round split two long wires), ``slack``,
-  ``drc`` and ``lvs`` among them, when these notes were written; setup +122.4 ps at SS, hold +5.7 ps at FF. Flat
-  timing passes in every mode and corner (setup +4.9 ps, hold +3.1 ps).
+* ``frombork_sdm_16lane`` passes the release bars at commit 20ae06c (run 67): setup +122.4 ps at SS, hold +5.7 ps at
+  FF, no pin over the slew limit after the final repair round split two long wires; flat timing passes in every mode
+  and corner (setup +4.9 ps, hold +3.1 ps).
 * ``sdm_partition_2lane`` passes the release bars on run 61's layout (run 65): setup +1.2 ps at SS, hold +2.5 ps at
   FF, the memory paths in functional mode at least 568.6 ps (an estimate on the typical-only views).
 * Capture at speed has no timing mode.

@@ -185,8 +185,8 @@ run what                         stage reached        WNS           TNS       ho
 66  8-lane top of run 64:        SIGNOFF PASS         -- / +214.6   -- / 0    +9.8  0        0   flat timing, flat sims, IR split
     release run, flat group,     (--release), own                                                pass; hand-off views written;
     hand-off                     checks, flat group                                              12,429 top cells
-67  16-lane top, final round     29 checks passed,    -- / +122.4   -- / 0    +5.7  0        0   no slew pin over the limit; flat
-    splits long wires, e297ae9;  faults running; own                                             timing in every mode and corner;
+67  16-lane top, final round     SIGNOFF PASS         -- / +122.4   -- / 0    +5.7  0        0   no slew pin over the limit; flat
+    splits long wires, e297ae9;  (--release), own                                                timing in every mode and corner;
     release run at 20ae06c       checks, flat group                                              hand-off views; 23,414 top cells
 68  8-lane top again at e297ae9  both repair rounds   --            --        --    --       --  final database byte for byte
                                                                                                  run 66's

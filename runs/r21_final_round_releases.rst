@@ -102,17 +102,20 @@ sessions and the hand-off beside it:
 ==================================== ===========================================================================
 step                                 verdict
 ==================================== ===========================================================================
-sign-off, ``frombork_sdm_16lane``    no verdict yet: by 03:15, 29 checks had passed (``electrical`` 19 of 19,
-                                     no pin over the slew limit; ``slack``, ``routing``, ``drc`` in 3,823 s,
-                                     ``lvs``, ``ir``, ``crossings`` among them) and ``frozen``, ``antenna`` and
-                                     ``rebuilt`` were N/A; ``faults`` was still running and ``record`` follows
-                                     it, when these records were committed
+sign-off, ``frombork_sdm_16lane``    SIGNOFF PASS, 31 passed (``--release``; ``frozen``, ``antenna``,
+                                     ``rebuilt`` N/A), 01:57 to 03:20: setup +122.4 ps at SS, hold +5.7 ps at
+                                     FF, IR drop 0.71%, 505.1 mW, ``electrical`` 19 of 19 (no pin over the
+                                     slew limit), clock slew 19.7 ps, mutants 93.3% / 90.0%, ``drc`` in
+                                     3,823 s, ``faults`` 4 of 4; ``record`` passed against the figures of
+                                     20ae06c
 own checks, top                      targets, scan chains (56,753 flops, the longest chain 897), SLVT share
-                                     (0.8%), M6 bands (32 clear): pass, in the first run
+                                     (0.8%), M6 bands (32 clear): pass, in the first run; the second run's
+                                     own checks had not ended when this was committed
 flat timing                          pass in every mode and corner (two sessions at a time, 01:24 to 02:17):
                                      setup +4.9 ps (SS), hold +3.1 ps (FF)
 flat simulations                     pass
-IR split                             not run: it reads the top's finished sign-off report
+IR split                             pass: VDD 1.42% + 0.71% = 2.13%, VSS 1.42% + 0.70% = 2.12% (at most 3%),
+                                     ``flow/check_ir_split.py`` run by hand on the two release reports
 hand-off views                       ``make CONFIG=16lane handoff THREADS=3`` (02:17 to 02:37) wrote both
                                      levels' views; each mode's SDC read clean in plain ``sta`` (six checks);
                                      the top's abstract has 1,827 signal pins, M9 supply pins and 32 M6 bands

@@ -33,7 +33,7 @@ command's release bars (`signoff run --release`) give:
 | `sdm_partition` | SIGNOFF PASS with `--release` (30 passed) on run 60's layout: setup +24.8 ps at SS, hold +3.6 ps at FF; own checks and views probe pass | 65 |
 | `frombork_sdm` | SIGNOFF PASS with `--release` (31 passed) at commit bf8234c: setup +214.6 ps at SS, hold +9.8 ps at FF; own checks, flat timing, flat simulations and the IR split pass; commit e297ae9 rebuilds its final database byte for byte (run 68) | 66 |
 | `sdm_partition_2lane` | SIGNOFF PASS with `--release` (29 passed) on run 61's layout: setup +1.2 ps at SS, hold +2.5 ps at FF; own checks pass | 65 |
-| `frombork_sdm_16lane` | no verdict yet: its release run at commit 20ae06c had passed 29 checks, `electrical` (no pin over the slew limit), `slack`, `drc` and `lvs` among them, with `faults` and `record` still running when this was committed; setup +122.4 ps at SS, hold +5.7 ps at FF (its `--record` run); own checks, flat timing and flat simulations pass; the IR split was not run | 67 |
+| `frombork_sdm_16lane` | SIGNOFF PASS with `--release` (31 passed) at commit 20ae06c: setup +122.4 ps at SS, hold +5.7 ps at FF, no pin over the slew limit; own checks, flat timing, flat simulations and the IR split pass | 67 |
 
 `runs/r21_final_round_releases.rst` gives runs 64 to 68 and says at which commit each release run was made. Release
 1.1 (run 26, commit 9c9a7f2) and release 1.0 (run 20, commit ca67d85) are the earlier released builds.
@@ -51,15 +51,15 @@ is a figure not measured on the current layout.
 | lanes | 8 to 16 (16 for the derivative) | 8 | 60 | 16 | 61 |
 | latency, symbol in to its LLRs out | at most 560 cycles | 534 | 60 | 534 | 61 |
 | memory BIST, one March C- over all SRAMs | under 4,000 cycles | 1,307 on RTL; the flat simulation passes | 60 | 1,307 on RTL; the flat simulation passes | 61 |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 60 | partition 90.0% / 80.0%, top: `mutants` passes | 61 |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 80.0%, top 96.7% / 90.0% | 60 | partition 90.0% / 80.0%, top 93.3% / 90.0% | 61, 67 |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% at both levels | 60, 62 | 100% / 100% at both levels | 61, 62 |
 | setup and hold, partition, every mode and corner | no negative slack | setup +24.8 ps (SS), hold +3.6 ps (FF), SIGNOFF PASS | 60 | setup +1.2 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS | 61 |
-| setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 66 | setup +122.4 ps (SS), hold +5.7 ps (FF); the release run's verdict is not in | 67 |
+| setup and hold, top with the partitions' views | no negative slack | setup +214.6 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | 66 | setup +122.4 ps (SS), hold +5.7 ps (FF), SIGNOFF PASS | 67 |
 | flat timing across both levels | no negative slack | setup +24.8 ps (SS), hold +4.6 ps (FF), every mode and corner | 66 | setup +4.9 ps (SS), hold +3.1 ps (FF), every mode and corner | 67 |
-| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 66 | 1.42% / `ir` passes / -- (the IR split was not run) | 65, 67 |
+| static IR drop, partition / top / both | 1.5% / 1.5% / 3% | 1.38% / 0.52% / 1.90% (VDD) | 66 | 1.42% / 0.71% / 2.13% (VDD) | 65, 67 |
 | DRC, LVS, routing | clean | 0 at both levels | 65, 66 | 0 at both levels | 65, 67 |
 | slew, capacitance, fanout | within the kit's limits | passed at both levels | 65, 66 | passed at both levels | 65, 67 |
-| clock slew at TT | at most 60 ps | partition 16.7 ps, top 20.1 ps | 65, 66 | partition 19.1 ps; the top's `clocks` passes | 65, 67 |
+| clock slew at TT | at most 60 ps | partition 16.7 ps, top 20.1 ps | 65, 66 | partition 19.1 ps, top 19.7 ps | 65, 67 |
 | SRAM paths in func, partition | at least 63 ps | 372.7 ps (estimate: typical-only SRAM views) | 60 | 568.6 ps (estimate) | 61 |
 | partition outline | 52%, 1.3 to 1 (8 lanes: at most 12,300 um2) | 126.144 x 97.2 um = 12,261 um2, 51.9% at the floorplan | 60 | 157.248 x 121.5 um = 19,106 um2, 52.0% at the floorplan, 1.30 | 61 |
 | channels between the top's rows | at most 10 um | 6.48 um | 60 | 8.10 um | 61 |
@@ -168,8 +168,7 @@ runs wrote the same orders again.
 * No release is named for these layouts. The release bars pass at all four levels, but at three commits and not from
   one clean checkout: the partitions at af1905d (run 65), the 8-lane top at bf8234c (run 66; commit e297ae9 rebuilds its
   final database byte for byte, run 68, and its release run was not repeated there), and the 16-lane top at 20ae06c
-  (run 67), whose run had not ended when this was committed. `make signoff RELEASE=1` from a clean checkout has not
-  been run.
+  (run 67). `make signoff RELEASE=1` from a clean checkout has not been run.
 * The power split (`make power`) and the IR split of the derivative in `doc/integration.rst` come from run 57's
   layout and were not made again.
 * The final repair round's split of long wires (`flow/eco_split.tcl`) rests on set thresholds: pins over 90% of the
