@@ -109,8 +109,8 @@ sign-off, ``frombork_sdm_16lane``    SIGNOFF PASS, 31 passed (``--release``; ``f
                                      3,823 s, ``faults`` 4 of 4; ``record`` passed against the figures of
                                      20ae06c
 own checks, top                      targets, scan chains (56,753 flops, the longest chain 897), SLVT share
-                                     (0.8%), M6 bands (32 clear): pass, in the first run; the second run's
-                                     own checks had not ended when this was committed
+                                     (0.8%), M6 bands (32 clear): pass, in both runs (the second ended at
+                                     03:26)
 flat timing                          pass in every mode and corner (two sessions at a time, 01:24 to 02:17):
                                      setup +4.9 ps (SS), hold +3.1 ps (FF)
 flat simulations                     pass
