@@ -9,13 +9,11 @@ function and timing behind them in the Frombork-SDM specification. Where the der
 beside those of ``frombork_sdm``.
 
 Each figure names the run that made it. Runs 60 (``frombork_sdm``) and 61 (``frombork_sdm_16lane``) are the current
-layouts, made from synthesis at commit 524165c. Figures of earlier runs (20 and 26 for release 1.0 and 1.1, 30, 31, 44,
-55 and 57 for the derivative) describe the layouts before the current M6 bands and spine, and are named as such: the
-hand-off views, pin positions, insertion delays, power split and IR split have not been made again from runs 60 and 61.
-
-``sdm_partition`` and ``sdm_partition_2lane`` give SIGNOFF PASS in runs 60 and 61. ``frombork_sdm`` gives SIGNOFF PASS on run 60's layout
-(commit d045f59), with flat timing, the flat simulations and the IR split (1.90% for both levels, VDD) passing.
-``frombork_sdm_16lane`` is not signed off: in run 61 two of its top-level nets end over the slew limit.
+layouts, made from synthesis at commit 524165c, with the tops' final repair round of runs 66 and 67. Figures of earlier
+runs (20 and 26 for release 1.0 and 1.1, 30, 31, 44, 55 and 57 for the derivative) describe the layouts before the
+current M6 bands and spine, and are named as such. The hand-off views, pin orders, insertion delays and IR split come
+from the current layouts; only the power split is older (runs 26 and 57). The sign-off status of every level is given
+under 'Open items'.
 
 Views
 -----
@@ -126,7 +124,7 @@ The derivative has the same pin depth and the same order, with 707 signal pins o
 south edge, 914 of them on M5 and 913 on M7. Partition ``p`` serves lanes ``2p`` and ``2p + 1``, so the west column
 serves lanes 0, 1, 4, 5, 8, 9, 12 and 13 and the east column the other eight. The positions below are those of run
 31's top after its clock tree, as ``flow/top_pins.tcl`` placed them; ``frombork_sdm_16lane_pin_order.txt`` gives those
-of run 61's routed top, which is not signed off.
+of the routed top of run 61, which run 67's final database keeps.
 
 ===== ===================================================================== ===================
 edge  pins of ``frombork_sdm_16lane``, west to east                         x (um)
@@ -169,11 +167,11 @@ row    band bottoms in ``frombork_sdm`` (run 60), y in um from the macro's origi
 3      24.816, 41.008, 57.200, 73.392, 89.648, 105.840
 ====== =========================================================================================================
 
-``flow/check_bands.py`` found all 24 bands free of metal in the top's streams of runs 20 and 56.
+``flow/check_bands.py`` found all 24 bands free of metal in the top's streams of runs 20, 56 and 66.
 
 The derivative has 32 bands, which ``flow/top_floorplan.tcl`` carries from the partition across the die and which the
 top's abstract leaves open. ``flow/check_bands.py`` found the partition's eight bands free of metal in the partition's
-streams of runs 30 and 55, and all 32 free in the top's stream of run 57.
+streams of runs 30 and 55, and all 32 free in the top's streams of runs 57 and 67.
 
 ====== ===========================================================================================================
 row    band bottoms in ``frombork_sdm_16lane`` (run 61), y in um from the macro's origin
@@ -217,7 +215,7 @@ derivative, both levels, VDD and VSS           2.13% and 2.12% against 3% (run 6
 ============================================== ====================================================================
 
 The specification sized the derivative's grids on an estimated bound of 0.26% at the top (Frombork-SDM specification,
-'Power grids at two lanes'). Run 57's analysis reads more, 0.74%, and stays within the top's share of 1.5%.
+'Power grids at two lanes'). Run 67's analysis reads more, 0.71%, and stays within the top's share of 1.5%.
 
 Power
 -----
@@ -256,8 +254,8 @@ spine's; the sign-off command's 1.6 versions count each partition with its own s
 at SS, the same configurations give run 26's 42.4 mW for the partition and 9.5 mW for the spine.
 
 The derivative's power comes from the same analysis on run 55's partition and run 57's routed top (``make power
-CONFIG=16lane``; the top is not signed off, since its ``routing`` failed on three shorts, so these figures may move
-with the layout that mends them). Its workload is the same, with 16 lanes:
+CONFIG=16lane``). Both are layouts before the current ones, and run 57's top was not signed off, since its ``routing``
+failed on three shorts; the split was not made again on runs 61 and 67. Its workload is the same, with 16 lanes:
 
 =========================== ================ ================
 part                        SS, 0.63 V       TT, 0.7 V
@@ -434,13 +432,14 @@ to 7, partition ``u_part p``)
 =============================== ========== ==================== =============================== ===============
 
 Every scan flop passes its inverted output to the next, so a chain of odd length inverts the data between ``scan_in``
-and ``scan_out``. There are 35,720 scan flops, and the longest chain has 573, against the specification's limit of
-1,200 (run 20). A chain never mixes clock domains or ends on a synchronizer's first stage. Shifting every chain through
-the flat netlists passed in run 20. Shift is the only test mode that is timed, so capture at speed is not signed off.
+and ``scan_out``. Run 66 has 35,721 scan flops, one more than run 20's 35,720 that the table gives, and
+the longest chain has 573, against the specification's limit of 1,200. A chain never mixes clock domains or ends on a
+synchronizer's first stage. Shifting every chain through the flat netlists passed in runs 20 and 66. Shift is the only
+test mode that is timed, so capture at speed is not signed off.
 
-In run 57 the derivative has 56,752 scan flops on the same 64 chains, 6,278 in each partition (one more than in run
+In run 67 the derivative has 56,753 scan flops on the same 64 chains, 6,278 in each partition (one more than in run
 30, whose chains the table gives), and its longest chain has 897, against the same limit. Its chains follow the same
-rules. Shifting every chain through its flat netlists passed in runs 44 and 57.
+rules. Shifting every chain through its flat netlists passed in runs 44, 57 and 67.
 
 Memory BIST
 -----------
@@ -449,8 +448,8 @@ The BIST controller runs March C- at the core clock on all 40 memories at once, 
 The Frombork-SDM specification, 'Memory BIST', bounds the time from the start write to ``BIST_DONE`` and gives the
 longer waits of a start written just after a core reset and of a start written while a run begun before an ``hresetn``
 still goes on in the core. ``BIST_BUSY`` reads 0 after ``hresetn`` even while such a run goes on, so the first step of
-the procedure below does not see it, and the start waits in the core. The flat simulation of run 20 took 1,306 to 1,307 ``core_clk``
-cycles, and 1,354 for the start just after the core reset.
+the procedure below does not see it, and the start waits in the core. The flat simulations of runs 20 and 66 took
+1,306 to 1,307 ``core_clk`` cycles, and 1,354 for the start just after the core reset.
 
 #. Read ``STATUS`` (0x008) until ``CORE_IN_RESET`` (bit 8) and ``BIST_BUSY`` (bit 4) are 0.
 #. Write 0x0000_0002 to ``CTRL`` (0x004), which sets ``BIST_START``.
@@ -489,7 +488,7 @@ l = 0 and 1                     128 x 64
 ================ ============== ================================ ==================================================
 
 The derivative's controller runs the same March C- on all 48 memories at once, so a run takes as many cycles as above
-(Frombork-SDM specification, 'Two lanes a partition'). Its flat memory BIST simulation passed in runs 44 and 57, with
+(Frombork-SDM specification, 'Two lanes a partition'). Its flat memory BIST simulation passed in runs 44, 57 and 67, with
 1,354 cycles for the start just after the core reset.
 
 Estimates
@@ -503,9 +502,6 @@ The memories have only a typical timing view and an estimated power, so these fi
 * the memories' power, 3 mW a single-port and 5 mW a two-port memory at full access from the specification, and with
   it the power and IR-drop figures above
 
-The derivative's power split comes from run 55's partition and run 57's top, which was not signed off, and was not
-made again on runs 61 and 67.
-
 Open items
 ----------
 
@@ -514,8 +510,11 @@ Open items
 * ``frombork_sdm_16lane`` passes the release bars at commit 20ae06c (run 67): setup +122.4 ps at SS, hold +5.7 ps at
   FF, no pin over the slew limit after the final repair round split two long wires; flat timing passes in every mode
   and corner (setup +4.9 ps, hold +3.1 ps).
+* ``sdm_partition`` passes the release bars on run 60's layout (run 65): setup +24.8 ps at SS, hold +3.6 ps at FF.
 * ``sdm_partition_2lane`` passes the release bars on run 61's layout (run 65): setup +1.2 ps at SS, hold +2.5 ps at
   FF, the memory paths in functional mode at least 568.6 ps (an estimate on the typical-only views).
+* No release is named for these layouts: the release runs were made at three commits (af1905d for both partitions,
+  bf8234c and 20ae06c for the tops), not from one clean checkout.
 * Capture at speed has no timing mode.
 * The memories have no layout in the stream and only a typical timing view.
 * Placement other than ``R0`` has not been checked.

@@ -364,8 +364,9 @@ fixed 16 cycles). The controller then samples all fail bits, releases ``bist_mod
 run 56), against the limit of 4,000. A start that reaches the controller before the partitions leave reset after a core
 reset waits until they do, at about edge 64, so its ``BIST_DONE`` is set at most 1,310 core cycles after edge 64. A start
 written while a run begun before an ``hresetn`` still goes on in the core waits for that run to end, so its
-``BIST_DONE`` is set at most 1,310 core cycles after that run ends. That run ends less than 1,310 core cycles after its
-own start write, which came before this one, so the whole wait is at most 2,620 core cycles from this start write.
+``BIST_DONE`` is set at most 1,310 core cycles after that run ends. That run began before the ``hresetn``, so before
+this start write, and a run ends less than 1,310 core cycles after it begins, so the whole wait is at most 2,620 core
+cycles from this start write.
 
 Spine
 -----

@@ -72,7 +72,8 @@ is a figure not measured on the current layout.
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
 specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds the figures that the sign-off
-command wrote with `--record`: both partitions' from runs 60 and 61, and the 8-lane top's from run 60.
+command wrote with `--record`: both partitions' from runs 60 and 61, the 8-lane top's from run 60 and the 16-lane
+top's from run 67.
 
 **RTL freeze.** The RTL was frozen at commit 43c60ef. One change followed, on a failing test: the testbench run
 `bist_restart` showed a BIST start after an AHB reset ended at once by the core's resent status, and the resent status
@@ -169,8 +170,8 @@ runs wrote the same orders again.
   one clean checkout: the partitions at af1905d (run 65), the 8-lane top at bf8234c (run 66; commit e297ae9 rebuilds its
   final database byte for byte, run 68, and its release run was not repeated there), and the 16-lane top at 20ae06c
   (run 67). `make signoff RELEASE=1` from a clean checkout has not been run.
-* The power split (`make power`) and the IR split of the derivative in `doc/integration.rst` come from run 57's
-  layout and were not made again.
+* The power split (`make power`) in `doc/integration.rst` comes from the layouts before the current ones (run 26 for
+  8 lanes, runs 55 and 57 for 16 lanes) and was not made again.
 * The final repair round's split of long wires (`flow/eco_split.tcl`) rests on set thresholds: pins over 90% of the
   slew limit on nets of 50 um or more, left alone when the repair has put a driver within 30 um. Its buffer goes
   halfway along an L-shaped path between driver and pin, not along the routed wire, and the new wires are judged only
