@@ -190,4 +190,6 @@ run what                         stage reached        WNS           TNS       ho
     release run at 20ae06c       checks, flat group                                              hand-off views; 23,414 top cells
 68  8-lane top again at e297ae9  both repair rounds   --            --        --    --       --  final database byte for byte
                                                                                                  run 66's
+69  CI from a clean clone at     test command         --            --        --    --       --  1,010 s, empty HOME, idle machine
+    c685e68
 === ============================ ==================== ============= ========= ===== ======== === ==================================

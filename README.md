@@ -68,7 +68,7 @@ is a figure not measured on the current layout.
 | M6 bands kept free | at least one third of the M6 tracks over every partition | 510 of 1,519 tracks (6 bands of 85); all 24 bands clear at the top | 66 | 640 of 1,898 tracks (8 bands of 80); all 32 bands clear at the top | 67 |
 | cells | partition ceiling 54,000 / 120,000, top 24,000 / 40,000 | partition 35,978 placed, top 12,429 | 65, 66 | partition 63,015 placed, top 23,414 | 65, 67 |
 | power at the workload (sign-off's figure, SS) | -- | partition 42.4 mW, top 348.7 mW | 65, 66 | partition 60.6 mW, top 505.1 mW | 65, 67 |
-| test command from a clean clone | aim 20 minutes | 13 minutes for both configurations together at commit 1686f78 (empty HOME) | 63 | (same run) | 63 |
+| test command from a clean clone | aim 20 minutes | 17 minutes for both configurations together at commit c685e68 (empty HOME) | 69 | (same run) | 69 |
 
 Figures marked as estimates rest on the typical-only SRAM views, and every figure of the memories' power is the
 specification's estimate. Run records are in `runs/`, and `runs/signoff.csv` holds the figures that the sign-off
@@ -109,7 +109,8 @@ band and routing-layer targets with `flow/check_targets.tcl`), runs `signoff run
 netlist, and runs the four-state Icarus simulation of each top (`tests/fourstate/run.sh`). The tops' mutants run on 6
 cores (16 lanes) and 4 cores (8 lanes), the partitions' on 2 each, and the flow steps on 3. From a clean clone at
 commit 33b349c with an empty HOME it took 12 minutes on an otherwise idle machine (run 51), at commit 97fde1c
-18 minutes on 8 cores beside a layout run (run 58), and at commit 94e70ef 11 minutes on an idle machine (run 59).
+18 minutes on 8 cores beside a layout run (run 58), at commit 94e70ef 11 minutes on an idle machine (run 59), and at
+commit c685e68 17 minutes on an idle machine (run 69).
 
 `CONFIG=16lane` on any target below selects the derivative; without it, make builds release 1.x's levels. Both use the
 same stage scripts and constraints, each level in its own folder under `build/`.
